@@ -49,14 +49,16 @@ proc bgs_serpentine {entries band_height} {
     set key [expr {$band % 2 == 0 ? $x : -$x}]
     lappend keyed [list $band $key $inst]
   }
+  # Sort by the position along the band and then by the band, because lsort
+  # is stable and the last sort decides the order
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered
 }
 set die [$block getDieArea]
-set band_height [expr {[$die dy] / 28}]
+set band_height [expr {[$die dy] / 56}]
 set clk_order [bgs_serpentine [lsort -integer -index 1 [lsort -integer -index 2 $flops(clk)]] $band_height]
 set hclk_order [bgs_serpentine $flops(hclk) $band_height]
 
