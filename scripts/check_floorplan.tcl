@@ -44,6 +44,30 @@ if {[info exists ::env(BGS_FAULT)]} {
       set flop [[lindex [[[$block findBTerm {scan_in[3]}] getNet] getITerms] 0] getInst]
       [$flop findITerm SCD] disconnect
     }
+    order {
+      # Restitch chain 3 in name order, which ignores placement
+      set net [[$block findBTerm {scan_in[3]}] getNet]
+      set members {}
+      while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set next [$iterm getInst]
+          }
+        }
+        if {$next eq ""} break
+        lappend members $next
+        set net [[$next findITerm Q] getNet]
+      }
+      set previous [[$block findBTerm {scan_in[3]}] getNet]
+      foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+      }
+      set out [$block findBTerm {scan_out[3]}]
+      $out disconnect
+      $out connect $previous
+    }
   }
 }
 
@@ -186,6 +210,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set length 0
   set clocks {}
   set last ""
+  set link_length 0.0
   while {1} {
     set next ""
     foreach iterm [$net getITerms] {
@@ -196,6 +221,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$next eq ""} break
     incr length
     lappend clocks [clock_port $next]
+    if {$last ne ""} {
+      lassign [$last getLocation] x0 y0
+      lassign [$next getLocation] x1 y1
+      set link_length [expr {$link_length + (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    }
     set last $next
     set net [[$next findITerm Q] getNet]
     if {$length > $scan_total} break
@@ -205,6 +235,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set foreign [llength [lsearch -all -not -exact $clocks $clock]]
   check chain_$chain [expr {$reaches_out && $foreign == 0 && $length > 0}] \
     "$length flip-flops on $clock, ends at scan_out: $reaches_out, other clocks: $foreign"
+  # Stitched by placement: neighbours on a chain lie close together
+  if {$length > 1} {
+    set mean_link [expr {$link_length / ($length - 1)}]
+    check chain_${chain}_links [expr {$mean_link <= 40.0}] [format "mean link %.1f um (at most 40 um)" $mean_link]
+  }
   if {$last ne ""} {
     check chain_${chain}_end [expr {![string match "*stage1*" [$last getName]]}] "last [$last getName]"
   }
