@@ -83,15 +83,10 @@ export MAX_ROUTING_LAYER = met4
 export FASTROUTE_TCL = $(BGS_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BGS_FLOW)/pre_global_route.tcl
 
-# First pass: global routing demand exceeds the vertical capacity of met2 and
-# met4 at this outline (run r07), so global routing keeps its overflow, the
-# repair after it is skipped, antennas get one round, and detailed routing
-# stops after its first iteration. The runs record what this leaves open.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 1
+# Global routing stops on overflow, repairs with its own parasitics and
+# fixes antennas; detailed routing runs to its stock iteration limit
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 export SKIP_REPORT_METRICS = 0
 
