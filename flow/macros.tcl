@@ -52,9 +52,19 @@ set bank_y [expr {$core_y0 + $axi_strip}]
 # Put the bank tops 0.8 um above a multiple of 6.9 um, which routes cleanly
 set bank_top [expr {floor(($bank_y + $bank_height) / 6.9) * 6.9 + 0.8}]
 set bank_y [expr {$bank_top - $bank_height}]
+
+# Put a met4 track 0.35 um inside the west and east edges of each turned
+# bank. Its pins there are met4 stubs 1.06 um long, with obstructions from
+# 0.62 um deep. With a track on the west edge and another 0.70 um inside the
+# east edge, detailed routing kept 344 violations at these pins (run r11).
+set met4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer met4]]
+set met4_x0 [expr {[lindex [$met4_grid getGridX] 0] / double($dbu)}]
+set met4_pitch [expr {([lindex [$met4_grid getGridX] 1] - [lindex [$met4_grid getGridX] 0]) / double($dbu)}]
+set pin_track_inset 0.35
 for {set bank 0} {$bank < 4} {incr bank} {
   set inst [bgs_macro $bank_master "*u_cache*u_bank$bank*"]
-  set x [bgs_snap [expr {$core_x0 + $channel + $bank * ($bank_width + $channel)}] $core_x0 $site_width]
+  set x [expr {$core_x0 + $channel + $bank * ($bank_width + $channel)}]
+  set x [expr {[bgs_snap [expr {$x + $pin_track_inset}] $met4_x0 $met4_pitch] - $pin_track_inset}]
   set orient [expr {$bank % 2 == 0 ? "MXR90" : "R90"}]
   bgs_place $inst $orient $x $bank_y
 }
