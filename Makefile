@@ -74,7 +74,7 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 signoff: final
 	$(MAKE) power-sources
 	signoff run signoff/bgs.toml -j $(CORES); status=$$?; \
-	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) -k own-checks || status=1; \
 	  exit $$status
 
 # Supply feed points at the met5 strap ends (a generated, committed include)

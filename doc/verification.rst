@@ -62,8 +62,10 @@ Script                           What passes                                  Pl
                                  behind two clock gates (R9)
 ``scripts/check_outline.sh``     Core and die within 1% of 1.5:1, seven       The die cut to 85% of its height
                                  macros, utilization from 40% to 46.5%
-``scripts/check_floorplan.sh``   Keep-outs, pin sides, macro orientation,     Each of orient, pin, chain and halo
-                                 full and balanced chains, routing layers
+``scripts/check_floorplan.sh``   Keep-outs, pin sides, macro orientation,     Each of orient, pin, chain, order
+                                 full and balanced chains, a mean scan link   and halo (order restitches chain 3
+                                 of at most 40 um in every chain, routing     in name order)
+                                 layers
 ===============================  ===========================================  =====================================
 
 The reset check treats address and data buses as don't-care while their
