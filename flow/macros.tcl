@@ -30,6 +30,35 @@ proc bgs_snap {value origin pitch} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }
 
+# Move a turned bank up or down so that its met4 edge pins are centred on
+# met3 tracks. A via from met3 then lands inside the 0.38 um wide stub; with
+# the centres 0.07 um off a track, detailed routing kept 448 violations at
+# these pins (run r12).
+proc bgs_centre_pins_on_met3 {inst} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer met3]]
+  set y0 [lindex [$grid getGridY] 0]
+  set pitch [expr {[lindex [$grid getGridY] 1] - $y0}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    if {[[$shape getTechLayer] getName] ne "met4"} continue
+    set box [$iterm getBBox]
+    set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $y0) % $pitch}]
+    if {$offset > $pitch / 2} {
+      set offset [expr {$offset - $pitch}]
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - $offset}]
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-40s moved %.2f um to centre its pins on met3" [$inst getName] \
+      [expr {-$offset / double([$block getDbUnitsPerMicron])}]]
+    return
+  }
+  error "no met4 signal pin on [$inst getName]"
+}
+
 # Place one macro with its lower left corner at x, y (microns)
 proc bgs_place {inst orient x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -67,6 +96,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set x [expr {[bgs_snap [expr {$x + $pin_track_inset}] $met4_x0 $met4_pitch] - $pin_track_inset}]
   set orient [expr {$bank % 2 == 0 ? "MXR90" : "R90"}]
   bgs_place $inst $orient $x $bank_y
+  bgs_centre_pins_on_met3 $inst
 }
 
 # Sums array in the north-east corner, vector store below it, leaving the
