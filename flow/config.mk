@@ -84,9 +84,16 @@ export FASTROUTE_TCL = $(BGS_FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BGS_FLOW)/pre_global_route.tcl
 
 # Global routing stops on overflow, repairs with its own parasitics and
-# fixes antennas; detailed routing runs to its stock iteration limit
+# fixes antennas
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed routing stops after 20 iterations and adds no diodes after it.
+# Its last 344 to 448 violations lie at the turned banks' edge pins and stay
+# from iteration 4 to 64 (runs r11 to r13). Each diode round after it
+# routed again from the start, and raised them to 889 (run r12).
+export DETAILED_ROUTE_END_ITERATION = 20
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 export SKIP_REPORT_METRICS = 0
 
