@@ -252,18 +252,20 @@ kind of port:
   unit, through the strip below the row,
 - the channel east of bank 3 takes its fill side.
 
-The bank tops are moved down to 0.8 um above a multiple of 6.9 um, which
-routes cleanly, so the strip was 125 um at the first floorplan. The
+The bank tops are first moved down to 0.8 um above a multiple of 6.9 um,
+which routes cleanly for upright SRAMs, so the strip was 125 um at the
+first floorplan. The
 lanes and the issue stage sit directly above the row.
 
 A turned bank has its pins on its west and east edges, as met4 stubs
-1.06 um long, with the macro's met4 obstructions from 0.62 um deep. Each
-bank is therefore moved so that a met4 track lies 0.35 um inside both
-edges. The bank is 416.54 um wide, 0.70 um more than a multiple of the
-0.92 um track pitch, so no other position puts both edges' tracks inside
-the stubs and clear of the obstructions. In run r11 the banks had a track
-on the west edge and 0.70 um inside the east edge, and detailed routing
-kept 344 violations at these pins.
+1.06 um long and 0.38 um wide, with the macro's met4 obstructions from
+0.62 um deep. Each bank is moved so that a met4 track lies 0.35 um inside
+both edges, and so that the stubs' centres lie on met3 tracks. The bank is
+416.54 um wide, 0.70 um more than a multiple of the 0.92 um track pitch,
+so both edges can have the same inset only at 0.35 um. This does not yet
+route cleanly: in runs r11 to r13 detailed routing kept 344 to 448
+violations at these pins, where the router runs met4 along the edge's
+track within 0.3 um of the obstructions (see the run records).
 
 The sums array and the vector store stand in an east column, 30 um from the
 north edge and 100 um from the east edge. Their read ports face east, so
@@ -278,15 +280,15 @@ wires that cross it. The north-west 400 x 300 um of the core is limited to
 half density, to leave room for the reference port ECO's buffers.
 ``flow/macros.tcl`` finds each macro by its master and instance name.
 
-Since run r12 the macros are placed as follows.
+Since run r13 the macros are placed as follows.
 
 =============================  ======  ====================  =====================
 Instance                       Orient  Lower left (um)       Upper right (um)
 =============================  ======  ====================  =====================
-``u_cache/u_bank0``            MXR90   72.79, 138.80         489.33, 821.90
-``u_cache/u_bank1``            R90     549.35, 138.80        965.89, 821.90
-``u_cache/u_bank2``            MXR90   1,025.91, 138.80      1,442.45, 821.90
-``u_cache/u_bank3``            R90     1,502.47, 138.80      1,919.01, 821.90
+``u_cache/u_bank0``            MXR90   72.79, 138.87         489.33, 821.97
+``u_cache/u_bank1``            R90     549.35, 138.87        965.89, 821.97
+``u_cache/u_bank2``            MXR90   1,025.91, 138.87      1,442.45, 821.97
+``u_cache/u_bank3``            R90     1,502.47, 138.87      1,919.01, 821.97
 ``u_solver/u_sums_lo``         R0      2,466.06, 1,607.52    2,945.84, 2,005.02
 ``u_solver/u_sums_hi``         R0      2,466.06, 1,150.56    2,945.84, 1,548.06
 ``u_intake/u_vector_store``    R0      2,262.74, 671.84      2,945.84, 1,088.38

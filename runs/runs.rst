@@ -24,13 +24,20 @@ r09   8ef66c8  Global route with overflow;  -0.32     -3.3      +0.15     629366
                first detailed route
 r10   f37b122  Global placement at 30%;     --        --        --        655793    --   2.47
                global-route probe
+r11   1901c82  Detailed route, stopped at   +0.055    0.00      +0.15     0         344  2.47
+               iteration 16
+r12   71960d7  Detailed route, stopped at   -0.197    -0.20     +0.15     0         448  2.47
+               iteration 64
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 
 The WNS of r02 and r03 is the flow's report after ``repair_design``, before
 legalization; r04's is ``scripts/placed_timing.tcl`` on the legalized
 database, and r07's is the same script on the flow's own legal placement in
 mode ``func``. r09's WNS, TNS and hold are the flow's repair after the
-clock tree, with ``scan_en`` free and placement parasitics. Overflow up to
+clock tree, with ``scan_en`` free and placement parasitics; r11's and
+r12's are the flow's repair after global routing, with global-route
+parasitics. The DRC column from r11 on is the detailed router's own count
+at its last iteration. Overflow up to
 r05 is global placement's estimate; r07's is the total of a global-route
 probe on its placement and r09's the flow's own global route.
 
@@ -38,4 +45,5 @@ Records: ``r01_first_floorplan.rst``, ``r02_scan_enable_tree.rst``,
 ``r03_row_under_banks.rst``, ``r04_tap_cells.rst``,
 ``r05_flow_legalization.rst``, ``r06_clock_tree_hooks.rst``,
 ``r07_first_global_route.rst``, ``r09_first_pass.rst`` (r08 is described
-there), ``r10_outline_probe.rst``.
+there), ``r10_outline_probe.rst``, ``r11_scan_order.rst``,
+``r12_bank_tracks.rst``.
