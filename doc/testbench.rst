@@ -102,10 +102,11 @@ Before these judged resets, the bench pulses ``rst_n`` once and waits 4
 ``clk`` edges. Verilator simulates two states, so a reset synchronizer that
 powers up in reset gives no falling edge when ``rst_n`` falls, and the
 flip-flops that silicon clears by the level of their reset keep their random
-values. Without the pulse, 4 of 33 random starts of the ``zoom`` case failed
-for this reason alone on the RTL before its clock gates were held open in
-reset, and 3 of the 4 still failed after that change. All of them passed in
-a copy whose synchronizer powers up released.
+values. A register behind a shut clock gate is cleared from such a start by
+the pulse alone, because no gate's enable includes the reset. Without the
+pulse, 4 of 33 random starts of the ``zoom`` case failed for this reason
+alone, and all of them passed in a copy whose synchronizer powers up
+released.
 
 A frame follows the order below:
 
@@ -414,7 +415,7 @@ A few mutants of the sign-off draw change no port under any stimulus that the
 specification allows, or change only when a fill is requested. The table
 gives the reason for each, so that they are not chased again. With the
 present RTL and runs, ``signoff run signoff/bgs.toml --only bench,mutants``
-catches 27 of 30 mutants over all modules and 14 of 20 in control logic,
+catches 27 of 30 mutants over all modules and 15 of 20 in control logic,
 against bars of 26 and 14.
 
 =================================================  ==========================================================
@@ -432,10 +433,6 @@ Prediction coefficient p6 not reset                The solver loads all eight co
                                                    ends in phase 0
 ``box_valid`` stuck after a window                 The first window of every pass starts a new box anyway
 (``bgs_cache_prefetch``)                           (group count 0)
-``rst_n`` stuck at 1 in the enable's ``| ~rst_n``  The term holds the gate open in reset only for a
-(``bgs_mapper_span``, ``u_out_gate``)              two-state start whose reset never falls. The power-on
-                                                   pulse of the bench gives the reset its falling edge, so
-                                                   the registers are cleared without the term
 ``fill_req_valid`` stuck at 1 in ``request_free``  The cache then waits for ``fill_req_ready`` before it
 (``bgs_cache``)                                    raises a fill request, so a request made while the
                                                    address path is busy leaves a cycle later. No sample

@@ -39,11 +39,10 @@ the address), ``bgs_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``, ``SCE`` from
 ``scan_en``), ``bgs_sync`` (two flops) and ``bgs_reset_sync`` (asynchronous
 assert, two-flop release, bypassed in ``test_mode``).
 
-A clock gate in front of registers with an asynchronous reset is held open
-while that reset is asserted. In simulation such a register is otherwise
-left at its power-up value when the reset is low from time zero and never
-falls, which the output of ``bgs_reset_sync`` does whenever its second flop
-starts at 0.
+The registers behind the span mapper's output gate that have no reset (the
+span set-up, the clamp limits, ``grp_x``, ``grp_y``, ``grp_inside`` and the
+group flags) are written before ``grp_valid`` first rises, and the cache
+uses them only while ``grp_valid`` is high.
 
 Configuration sets (``u_regs`` to the core)
 --------------------------------------------

@@ -80,11 +80,9 @@ module bgs_intake_engine (
     wire gate_en = (start | busy | stage1_valid | stage2_valid | stage3_valid) & ~stall;
     wire gclk;
 
-    // Open the gates while rst_n is low, so that these registers are cleared even
-    // when the reset is low from power-up and never falls.
     bgs_clock_gate u_gate (
         .clk(clk),
-        .en(gate_en | ~rst_n),
+        .en(gate_en),
         .scan_en(scan_en),
         .gclk(gclk)
     );
@@ -108,7 +106,7 @@ module bgs_intake_engine (
 
     bgs_clock_gate u_vector_gate (
         .clk(clk),
-        .en(start | ~rst_n),
+        .en(start),
         .scan_en(scan_en),
         .gclk(vector_gclk)
     );
@@ -417,7 +415,7 @@ module bgs_intake_engine (
 
     bgs_clock_gate u_addend_gate (
         .clk(clk),
-        .en(load_addend | ~rst_n),
+        .en(load_addend),
         .scan_en(scan_en),
         .gclk(addend_gclk)
     );

@@ -17,11 +17,9 @@ module bgs_intake_pred (
             wire gclk;
             reg [31:0] value;
 
-            // Open the gate while rst_n is low, so that these registers are cleared even
-            // when the reset is low from power-up and never falls.
             bgs_clock_gate u_gate (
                 .clk(clk),
-                .en((pred_we & (pred_index == i)) | ~rst_n),
+                .en(pred_we & (pred_index == i)),
                 .scan_en(scan_en),
                 .gclk(gclk)
             );

@@ -81,25 +81,23 @@ module bgs_intake_test (
     wire nx_gclk;
     wire ny_gclk;
 
-    // Open the gate while rst_n is low, so that these registers are cleared even
-    // when the reset is low from power-up and never falls.
     bgs_clock_gate u_e_gate (
         .clk(clk),
-        .en((advance & write_e) | ~rst_n),
+        .en(advance & write_e),
         .scan_en(scan_en),
         .gclk(e_gclk)
     );
 
     bgs_clock_gate u_nx_gate (
         .clk(clk),
-        .en((advance & write_nx) | ~rst_n),
+        .en(advance & write_nx),
         .scan_en(scan_en),
         .gclk(nx_gclk)
     );
 
     bgs_clock_gate u_ny_gate (
         .clk(clk),
-        .en((advance & write_ny) | ~rst_n),
+        .en(advance & write_ny),
         .scan_en(scan_en),
         .gclk(ny_gclk)
     );

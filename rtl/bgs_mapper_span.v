@@ -91,11 +91,9 @@ module bgs_mapper_span #(
   wire advance = ~grp_valid | grp_ready;
   wire out_clk;
 
-  // Open the gate while rst_n is low, so that these registers are cleared even
-  // when the reset is low from power-up and never falls.
   bgs_clock_gate u_out_gate (
     .clk     (clk),
-    .en      ((advance & active) | ~rst_n),
+    .en      (advance & active),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );

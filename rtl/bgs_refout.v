@@ -88,9 +88,7 @@ module bgs_refout (
     wire [34:0] next_beat = pop ? head[read_pointer[2:0]] : beat;
     wire port_clk;
 
-    // Open the gate while rst_n is low, so that these registers are cleared even
-    // when the reset is low from power-up and never falls.
-    bgs_clock_gate u_gate_port (.clk(clk), .en(load | ~rst_n), .scan_en(scan_en), .gclk(port_clk));
+    bgs_clock_gate u_gate_port (.clk(clk), .en(load), .scan_en(scan_en), .gclk(port_clk));
 
     always @(posedge port_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -151,15 +151,13 @@ module bgs_regs_ahb (
   reg [12:0] vec_config_q;
   reg [11:0] blend_q;
 
-  // Open the gates while hresetn is low, so that the registers are cleared even
-  // when hresetn is low from power-up and never falls.
-  bgs_clock_gate u_gate_cur_base (.clk(hclk), .en(write_enable[8] | ~hresetn), .scan_en(scan_en), .gclk(cur_base_clk));
-  bgs_clock_gate u_gate_pano_base (.clk(hclk), .en(write_enable[9] | ~hresetn), .scan_en(scan_en), .gclk(pano_base_clk));
-  bgs_clock_gate u_gate_frame_size (.clk(hclk), .en(write_enable[10] | ~hresetn), .scan_en(scan_en), .gclk(frame_size_clk));
-  bgs_clock_gate u_gate_pano_size (.clk(hclk), .en(write_enable[11] | ~hresetn), .scan_en(scan_en), .gclk(pano_size_clk));
-  bgs_clock_gate u_gate_vec_thresh (.clk(hclk), .en(write_enable[12] | ~hresetn), .scan_en(scan_en), .gclk(vec_thresh_clk));
-  bgs_clock_gate u_gate_vec_config (.clk(hclk), .en(write_enable[13] | ~hresetn), .scan_en(scan_en), .gclk(vec_config_clk));
-  bgs_clock_gate u_gate_blend (.clk(hclk), .en(write_enable[14] | ~hresetn), .scan_en(scan_en), .gclk(blend_clk));
+  bgs_clock_gate u_gate_cur_base (.clk(hclk), .en(write_enable[8]), .scan_en(scan_en), .gclk(cur_base_clk));
+  bgs_clock_gate u_gate_pano_base (.clk(hclk), .en(write_enable[9]), .scan_en(scan_en), .gclk(pano_base_clk));
+  bgs_clock_gate u_gate_frame_size (.clk(hclk), .en(write_enable[10]), .scan_en(scan_en), .gclk(frame_size_clk));
+  bgs_clock_gate u_gate_pano_size (.clk(hclk), .en(write_enable[11]), .scan_en(scan_en), .gclk(pano_size_clk));
+  bgs_clock_gate u_gate_vec_thresh (.clk(hclk), .en(write_enable[12]), .scan_en(scan_en), .gclk(vec_thresh_clk));
+  bgs_clock_gate u_gate_vec_config (.clk(hclk), .en(write_enable[13]), .scan_en(scan_en), .gclk(vec_config_clk));
+  bgs_clock_gate u_gate_blend (.clk(hclk), .en(write_enable[14]), .scan_en(scan_en), .gclk(blend_clk));
 
   always @(posedge cur_base_clk or negedge hresetn) begin
     if (!hresetn) begin
@@ -226,7 +224,7 @@ module bgs_regs_ahb (
       wire map_clk;
       reg [31:0] value;
 
-      bgs_clock_gate u_gate (.clk(hclk), .en(write_enable[16 + m] | ~hresetn), .scan_en(scan_en), .gclk(map_clk));
+      bgs_clock_gate u_gate (.clk(hclk), .en(write_enable[16 + m]), .scan_en(scan_en), .gclk(map_clk));
 
       always @(posedge map_clk or negedge hresetn) begin
         if (!hresetn) begin

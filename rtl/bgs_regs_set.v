@@ -11,9 +11,7 @@ module bgs_regs_set (
 
   wire set_clk;
 
-  // Open the gate while rst_n is low, so that these registers are cleared even
-  // when the reset is low from power-up and never falls.
-  bgs_clock_gate u_gate (.clk(clk), .en(load | ~rst_n), .scan_en(scan_en), .gclk(set_clk));
+  bgs_clock_gate u_gate (.clk(clk), .en(load), .scan_en(scan_en), .gclk(set_clk));
 
   always @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -199,11 +199,9 @@ module bgs_solver (
   end
 
   // Gate the addend pipeline between requests
-  // Open the gate while rst_n is low, so that these registers are cleared even
-  // when the reset is low from power-up and never falls.
   bgs_clock_gate u_rmw_gate (
     .clk     (clk),
-    .en      (acc_take | rmw1_valid | rmw2_valid | rmw3_valid | ~rst_n),
+    .en      (acc_take | rmw1_valid | rmw2_valid | rmw3_valid),
     .scan_en (scan_en),
     .gclk    (rmw_clk)
   );

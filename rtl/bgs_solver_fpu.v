@@ -76,11 +76,9 @@ module bgs_solver_fpu (
   // Gate the datapath while idle
   assign active = start | load_a | load_b | load_c | (state != ST_IDLE);
 
-  // Open the gate while rst_n is low, so that these registers are cleared even
-  // when the reset is low from power-up and never falls.
   bgs_clock_gate u_gate (
     .clk     (clk),
-    .en      (active | ~rst_n),
+    .en      (active),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -479,11 +479,9 @@ module bgs_solver_seq (
   wire motion_write = tag2_valid & (tag2_kind == TAG_MOTION);
   wire motion_clk;
 
-  // Open the gate while rst_n is low, so that these registers are cleared even
-  // when the reset is low from power-up and never falls.
   bgs_clock_gate u_motion_gate (
     .clk     (clk),
-    .en      (motion_write | ~rst_n),
+    .en      (motion_write),
     .scan_en (scan_en),
     .gclk    (motion_clk)
   );
