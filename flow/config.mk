@@ -34,6 +34,13 @@ export SYNTH_HIERARCHICAL = 1
 # from NAND2 cells and inverters, which took 1.5 times the cells.
 export ABC_AREA = 0
 
+# Skip Yosys's own ABC pass before mapping. After it, Yosys found registers
+# of the solver's multiply-add unit that keep their reset value and replaced
+# them by constants, which holds only from reset, so sign-off's rtl check
+# found the sums arrays' inputs different from the RTL (run r19). Without it
+# synthesis gives about 6,000 more cells and the check passes.
+export SYNTH_ARGS = -noabc
+
 # Keep the kit's full adders out. Their ripple chains missed the clock by
 # 7.8 ns at the slow corner after placement.
 export ADDER_MAP_FILE =
@@ -60,6 +67,7 @@ export TAPCELL_TCL = $(BGS_FLOW)/tapcell.tcl
 export PLACE_DENSITY = 0.40
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export PRE_DETAIL_PLACE_TCL = $(BGS_FLOW)/pre_detail_place.tcl
+
 # No detailed placement optimization: improve_placement misreads the turned
 # banks' orientation and breaks the legal placement that detailed_placement
 # made (run r05: 282 cells off the rows), as the OpenROAD report "improve_placement
@@ -110,7 +118,7 @@ export CAP_MARGIN = 50
 
 # Detailed routing stops after 20 iterations. Its last violations lay at
 # the turned banks' edge pins (39 in run r15, 196 in r16, 187 in r17), where
-# the router jogged along the edge on met4; flow/bank_pin_access.tcl blocks
+# the router jogged along the edge on met4; flow/macro_pin_access.tcl blocks
 # met4 between those pins from the floorplan on. The stock diode rounds
 # after routing are off, because they stop on a pin without an access point
 # (DRT-1231). flow/post_detail_route.tcl runs its own, which take up that
