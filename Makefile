@@ -136,18 +136,9 @@ pace-workload: $(BENCH_1080P)/bgs_tb
 	$(BENCH_1080P)/bgs_tb +test=frame_pace +case=workload +period_ns=12.82 | tee $(BUILD)/pace_workload.log
 	grep -q "^BENCH PASS" $(BUILD)/pace_workload.log
 
-# Hand-off views: GDS, LEF, netlist, SDC, SPEF, and Liberty a corner a session
-HANDOFF = $(BUILD)/handoff
-HANDOFF_ENV = BGS_ODB=$(FINAL_ODB) BGS_SPEF=$(RESULTS)/6_final.spef BGS_VIEWS=$(BUILD)/views BGS_HANDOFF=$(HANDOFF)
-
+# Hand-off views of the base revision: GDS, LEF, netlist, SDC, SPEF, and
+# Liberty a corner a session
 handoff: final
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/bgs.gds
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/bgs.spef
-	$(HANDOFF_ENV) BGS_CORNER= openroad -exit -no_init scripts/handoff.tcl
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	  $(HANDOFF_ENV) BGS_CORNER=$$corner openroad -exit -no_init scripts/handoff.tcl || exit 1; \
-	done
-	$(MAKE) eco-handoff
+	BGS_VIEWS=$(BUILD)/views scripts/handoff.sh $(RESULTS) flow/bgs.sdc $(BUILD)/handoff
 
 include eco/eco.mk

@@ -49,15 +49,5 @@ check-eco-clock-tree:
 	  scripts/check_clock_tree.sh --faults $(ECO_ODB)
 
 # Hand-off views of the ECO revision, beside the base revision's
-ECO_HANDOFF = $(BUILD)/handoff_eco
-ECO_HANDOFF_ENV = BGS_ODB=$(ECO_ODB) BGS_SPEF=$(ECO_RESULTS)/6_final.spef BGS_VIEWS=$(BUILD)/views \
-  BGS_HANDOFF=$(ECO_HANDOFF) BGS_SDC=eco/bgs_eco.sdc
-
 eco-handoff: eco
-	mkdir -p $(ECO_HANDOFF)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_HANDOFF)/bgs.gds
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_HANDOFF)/bgs.spef
-	$(ECO_HANDOFF_ENV) BGS_CORNER= openroad -exit -no_init scripts/handoff.tcl
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	  $(ECO_HANDOFF_ENV) BGS_CORNER=$$corner openroad -exit -no_init scripts/handoff.tcl || exit 1; \
-	done
+	BGS_VIEWS=$(BUILD)/views scripts/handoff.sh $(ECO_RESULTS) eco/bgs_eco.sdc $(BUILD)/handoff_eco
