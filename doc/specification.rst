@@ -267,8 +267,9 @@ chain 7 the ``hclk`` flip-flops, so no chain crosses a clock. Clock gating
 has one level. The RTL instantiates a ``bgs_clock_gate``
 (``sky130_fd_sc_hd__sdlclkp``) for each group of registers with a common
 enable, which includes its unit's idle state, and synthesis adds no gates of
-its own. In test mode the reset synchronizer passes ``rst_n`` straight
-through.
+its own. No gate's enable includes a reset. A register behind a gate that
+must hold a defined value after a reset has an asynchronous reset. In test
+mode the reset synchronizer passes ``rst_n`` straight through.
 
 Ports
 -----
@@ -368,15 +369,30 @@ along the edge, between the stub and the next met3 track. The jog runs
 0.35 um from the macro's obstruction, where the spacing beside wide metal
 is 0.4 um, or across the neighbouring stub. How many pins it treats this
 way depends on the routes around them, so runs of one flow gave 39 (r15)
-and 196 (r16) violations. ``flow/bank_pin_access.tcl`` therefore fills the
+and 196 (r16) violations. ``flow/macro_pin_access.tcl`` therefore fills the
 free band between the stubs, from the edge to the obstruction 0.62 um deep,
 with met4 routing blockages that stop 0.42 um short of each stub. A stub
 can then be left only straight out on met4 or by a via inside it. The
-script finds the turned banks and their met4 edge pins by query, and
+script finds every macro edge with met4 stubs by query (the side edges of
+the turned banks, the bottom and top edges of the upright macros), and
 ``flow/macros.tcl`` runs it right after placing the macros, so that global
 and detailed routing and every antenna round see the blockages. The
 stream setup writes the blockages to the met4 blockage layer (71/10) of the
 GDS, which is not a mask layer.
+
+The upright macros' met4 stubs are not on the met4 tracks, so they are
+reached by a short jog or a via. In run r19, with the bank blockages only,
+the router left its 9 violations at the bottom edge of ``u_sums_hi``, where
+one jog ran along the edge and one met4 strap of the grid ended 0.5 um
+below a stub. The grid's met4 straps therefore end 3 um short of every
+upright macro (``flow/pdn.tcl``), and the same blockages cover those edges.
+
+Every SRAM input except the clocks is driven by a ``buf_2`` placed beside
+its pin before global placement (``flow/macro_registers.tcl``). The SRAM
+inputs have the smallest gate area in the design. In run r19 a long wire
+that ended on one took up to 55 antenna diodes and three such nets still
+broke the ratio. With the buffer, the wire on the SRAM pin is a few
+microns long, and the long wire ends on the buffer's input.
 
 Note that the blockages work only with the 0.12 um track inset. With a
 track 0.35 um inside the edges, a via dropped into a stub on that track
@@ -397,21 +413,21 @@ wires that cross it. The north-west 400 x 300 um of the core is limited to
 half density, to leave room for the reference port ECO's buffers.
 ``flow/macros.tcl`` finds each macro by its master and instance name.
 
-Since run r15 the macros are placed as follows.
+Since the outline of run r19 the macros are placed as follows.
 
 =============================  ======  ====================  =====================
 Instance                       Orient  Lower left (um)       Upper right (um)
 =============================  ======  ====================  =====================
-``u_cache/u_bank0``            MXR90   72.10, 138.87         488.64, 821.97
-``u_cache/u_bank1``            R90     548.66, 138.87        965.20, 821.97
-``u_cache/u_bank2``            MXR90   1,025.22, 138.87      1,441.76, 821.97
-``u_cache/u_bank3``            R90     1,501.78, 138.87      1,918.32, 821.97
-``u_solver/u_sums_lo``         R0      2,466.06, 1,607.52    2,945.84, 2,005.02
-``u_solver/u_sums_hi``         R0      2,466.06, 1,150.56    2,945.84, 1,548.06
-``u_intake/u_vector_store``    R0      2,262.74, 671.84      2,945.84, 1,088.38
+``u_cache/u_bank0``            MXR90   68.42, 138.87         484.96, 821.97
+``u_cache/u_bank1``            R90     544.98, 138.87        961.52, 821.97
+``u_cache/u_bank2``            MXR90   1,021.54, 138.87      1,438.08, 821.97
+``u_cache/u_bank3``            R90     1,498.10, 138.87      1,914.64, 821.97
+``u_solver/u_sums_lo``         R0      2,423.28, 1,580.32    2,903.06, 1,977.82
+``u_solver/u_sums_hi``         R0      2,423.28, 1,123.36    2,903.06, 1,520.86
+``u_intake/u_vector_store``    R0      2,219.96, 644.64      2,903.06, 1,061.18
 =============================  ======  ====================  =====================
 
-This leaves 284 um of core between the east end of the bank row's last
+This leaves 245 um of core between the east end of the bank row's last
 channel and the vector store for the intake, the solver and the AXI
 queues.
 

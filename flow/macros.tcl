@@ -145,8 +145,8 @@ foreach inst $macros {
   }
 }
 
-# Block met4 between the bank edge pins
-source $::env(BGS_FLOW)/bank_pin_access.tcl
+# Block met4 between the macros' edge pins
+source $::env(BGS_FLOW)/macro_pin_access.tcl
 
 # Channels: soft blockages between the banks and beside the row, so that the
 # placer leaves them to buffers and the wires that cross them

@@ -11,15 +11,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Keep the core straps off the turned tile banks, whose rails get their own
 # met5 straps in flow/pdn_macros.tcl
 set block [ord::get_db_block]
+set met4 [[ord::get_db_tech] findLayer met4]
 set met5 [[ord::get_db_tech] findLayer met5]
 set dbu [$block getDbUnitsPerMicron]
-set ::bgs_bank_obstructions {}
+set ::bgs_grid_obstructions {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 MXR90 R270 MYR90}} continue
   set box [$inst getBBox]
-  lappend ::bgs_bank_obstructions [odb::dbObstruction_create $block $met5 \
+  lappend ::bgs_grid_obstructions [odb::dbObstruction_create $block $met5 \
     [expr {[$box xMin] - 30 * $dbu}] [expr {[$box yMin] - 5 * $dbu}] \
     [expr {[$box xMax] + 30 * $dbu}] [expr {[$box yMax] + 5 * $dbu}]]
+}
+
+# End the met4 straps 3 um short of the upright SRAMs' pin edges. Cut at the
+# macro, a strap ended 0.5 um below a bottom-edge pin of the sums array, and
+# the router's jog round its end broke met4 spacing (run r19).
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R0 MX MY R180}} continue
+  set box [$inst getBBox]
+  lappend ::bgs_grid_obstructions [odb::dbObstruction_create $block $met4 \
+    [$box xMin] [expr {[$box yMin] - 3 * $dbu}] [$box xMax] [expr {[$box yMax] + 3 * $dbu}]]
 }
 
 # Standard cell grid: met1 rails, met4 straps, met5 straps whose ends on the

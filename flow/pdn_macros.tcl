@@ -9,8 +9,8 @@ set via [$tech findVia M4M5_PR]
 set reach [expr {28 * $dbu}]
 set via_pitch [expr {round(3.2 * $dbu)}]
 
-# Release the met5 obstructions that kept the core straps away
-foreach obstruction $::bgs_bank_obstructions {
+# Release the obstructions that kept the core straps away
+foreach obstruction $::bgs_grid_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 

@@ -209,14 +209,15 @@ foreach tie_net [lsort -unique $tie_nets] {
   odb::dbNet_destroy $tie_net
 }
 
-# Release the SRAM read registers that flow/macro_registers.tcl held beside
-# their pins, so that resizing can size them and legalization can move them
-# by the few microns that a larger cell needs
+# Release the SRAM read registers and input buffers that
+# flow/macro_registers.tcl held beside their pins, so that resizing can size
+# them and legalization can move them by the few microns that a larger cell
+# needs
 set released 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
     incr released
   }
 }
-puts "scan_stitch: $released read registers released for legalization"
+puts "scan_stitch: $released cells beside the macro pins released for legalization"

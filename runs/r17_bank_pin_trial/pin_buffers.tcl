@@ -46,7 +46,7 @@ check_placement
 foreach net [$block getNets] { foreach guide [$net getGuides] { odb::dbGuide_destroy $guide } }
 source $::env(BGS_FLOW)/fastroute.tcl
 global_route -allow_congestion
-source $::env(BGS_FLOW)/bank_pin_access.tcl
+source $::env(BGS_FLOW)/macro_pin_access.tcl
 detailed_route -output_drc $::env(OUT).rpt -droute_end_iter 20 -verbose 1
 # Count the nets over the antenna ratio that end at a bank
 set total [check_antennas]
