@@ -64,7 +64,25 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$violations == 0} {
     break
   }
-  if {![repair_antennas -ratio_margin 10]} {
+
+  # Take the trunk's non-default rule off while the repair routes its diodes
+  # globally. With it, the repair stopped on GRT-0183 (heap underflow in 3D
+  # maze routing) in the antenna round of trial t3, as global routing did
+  # before flow/pre_global_route.tcl took the rule off there.
+  set ndr_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ndr_nets [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  set inserted [repair_antennas -ratio_margin 10]
+  foreach pair $ndr_nets {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+  }
+  if {!$inserted} {
     puts "post_detail_route: round $round inserted no diode"
     break
   }
