@@ -188,38 +188,45 @@ inputs, so a fabric without the slice needs the ECO revision.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The base revision's figures come from run r19 (sign-off and the own
-checks on its final database). The ECO revision's come from ``make eco``'s
-steps run on run r17's final database, before r19 existed, with sign-off run only for the checks
-named in the table. The ECO trial routed with one iteration of detailed
-routing and no antenna round, so its routing figures are not those of the
-full recipe.
+Both revisions' figures come from run r19. The base revision's are
+sign-off and the own checks on its final database. The ECO revision's are
+``make eco`` on that database, then sign-off of ``signoff/bgs_eco.toml``
+for the checks named below and the ECO's own checks (the share of
+changed cells comes from ``scripts/check_eco_share.sh``, the tree from
+``scripts/check_clock_tree.sh``). The bench, coverage, mutants, gatesim,
+rtl, crossings, power and IR checks were not run on the ECO revision.
 
 ============================================  ==========================  ==========================
-Figure                                        Base revision (r19)         ECO revision (on r17)
+Figure                                        Base revision (r19)         ECO revision (r19)
 ============================================  ==========================  ==========================
-Setup slack, worst mode and corner            +0.501 ns                   +0.300 ns (``slack`` passes)
-Hold slack, worst mode and corner             +0.096 ns                   +0.084 ns
-``clk`` insertion delay, max and mean at ss   4.320 ns, 4.013 ns          5.822 ns, 5.414 ns
-``clk`` skew at ss                            0.737 ns                    0.699 ns
-``hclk`` insertion delay, skew at ss          2.502 ns, 0.332 ns          2.846 ns, 0.269 ns
-Static IR drop per rail                       1.09%                       not measured
-Power at ss, workload activity                137.2 mW                    not measured
-Router violations                             9 spacing (sign-off)        4,865 (one iteration)
-Antenna nets                                  3                           2
+Setup slack, worst mode and corner            +0.501 ns                   +0.049 ns
+Hold slack, worst mode and corner             +0.096 ns                   +0.095 ns
+``clk`` insertion delay, max at ss            4.320 ns                    4.320 ns
+``clk`` skew at ss                            0.737 ns                    0.737 ns
+Router violations                             9 spacing (sign-off)        the same 9
+Antenna nets                                  3                           the same 3
+Pins over the slew limit at ss                90                          103
+Standard cells added, resized or moved                                    50 of 77,965 (0.064%)
+Nets routed again                                                         74
 ============================================  ==========================  ==========================
 
-On the ECO revision, sign-off's ``sdc``, ``slack``, ``equiv``,
-``placement`` and ``electrical`` pass, and ``sdc`` reads the budgets of the
-table above (6.41 ns on the reference outputs, 5.13 ns on ``ref_ready``,
-7.05 ns on the AXI read inputs). ``frozen`` fails on one moved cell and
-``clocks`` on the clock-pin slew that the base revision misses as well (34
-pins over 150 ps at tt). The other checks were not run on it.
+On the ECO revision, sign-off's ``sdc``, ``slack``, ``clocks``, ``lvs``,
+``equiv``, ``structure``, ``constrained``, ``exceptions``, ``corners``,
+``placement``, ``parasitics``, ``grid`` and ``macros`` pass, and ``sdc``
+reads the budgets of the revision table (6.41 ns on the reference outputs,
+5.13 ns on ``ref_ready``, 7.05 ns on the AXI read inputs). ``routing``,
+``drc`` and ``antenna`` fail only on what the base revision already
+misses. ``electrical`` fails on the base revision's pins and on 13 more
+(worst 1.690 ns against 1.5 ns): the diodes of one moved reference net,
+which now runs from its old route to the new pin. ``frozen`` fails on one
+buffer on the AXI read path (``u_axi/u_read/u_ar_slice/place10374``) that
+the repair resized and legalization moved by 16 um. Left at its size,
+that path misses setup by 0.022 ns at 55%. The specification allows the
+move, but the ``[frozen]`` table keeps every base cell in place.
 
 Balance the leaves of the pre-analysis engine and the reference store
 against the ``clk`` insertion delay of the revision that you use. Both
 figures miss the specification's 3.5 ns. The ECO does not touch the tree,
-so on r19's database its tree is r19's. The ECO's routing on r19's
-database did not finish (``runs/r19_closing_run.rst``). The ECO adds no cell and resizes two, so
-its power and IR drop are expected to equal the base revision's, but they
-were not measured.
+so on r19's database its tree is r19's. The ECO adds antenna diodes on
+its new wires and resizes one cell, so its power and IR drop are expected
+to equal the base revision's, but they were not measured.

@@ -748,28 +748,51 @@ these steps:
    them.
 #. Each port buffer is placed under its pin and legalized, with every
    other cell locked.
-#. Timing is read at the slow and fast corners. The base revision's
-   extracted parasitics stand for every net except the 74 whose pins
-   moved, which are estimated from placement (``eco/drop_nets.awk`` drops
-   them from the SPEF).
-#. ``repair_design`` and ``repair_timing`` (0.05 ns setup margin, no buffer
-   removal, no cloning) work on the new budgets. Registers, clock nets and
-   clock cells are marked dont_touch, so the tree cannot change.
+#. Timing is read in mode ``func`` at the slow and fast corners, with
+   the parasitics that sign-off extracts from the base revision (``make
+   eco`` runs ``signoff run signoff/bgs.toml --only parasitics`` first).
+   They stand for every net except those whose pins moved, which are
+   estimated from placement (``eco/drop_nets.awk`` drops them from the
+   SPEF).
+#. ``repair_timing`` (0.2 ns setup margin, no buffer removal, no cloning,
+   none of the platform's unused cells) works on the new budgets.
+   Registers, clock nets and clock cells are marked dont_touch, so the
+   tree cannot change. ``repair_design`` is left out, because it works on
+   the whole design and stopped on a dont_touch SRAM pin (RSZ-3006) on run
+   r19's database.
 #. The cells that moved or changed size are legalized with all others
    locked. The wires of their nets are taken up and global routing routes
    those nets again incrementally.
-#. ``eco/eco_route.tcl`` reads the result as a DEF, guides each net
-   without wires by the box of its pins, widened by one gcell, and routes
-   those nets in detail. It then repairs antennas in the base flow's rounds
-   (``flow/post_detail_route.tcl``).
+#. ``eco/eco_route.tcl`` routes the nets without wires in detail, with
+   the global router's guides of those nets alone. Every other net is
+   held: for the router it is special wiring with the same boxes (wires,
+   vias and the router's patches), and its own wire is set aside and given
+   back afterwards. The script stops if a
+   held net's wires changed. It then repairs antennas on the new wires in
+   the base flow's rounds.
+#. Where a new wire still breaks a rule against a held signal net, the
+   routing runs again from the same database, and that net is routed
+   again as well, inside guides over its old wire. ``make eco`` allows
+   three passes. Clock nets and nets with a non-default rule are never
+   routed again.
 #. The flow's own stages on ``FLOW_VARIANT=eco`` fill, extract and write
    the GDS.
 
-Detailed routing stopped on an assertion (``GuideProcessor::genGuides``)
-whenever it was given the global router's guides of the 74 changed nets,
-in the ECO's session, in the flow's ``do-5_2_route`` on the written
-database and in a new session from the DEF. With the pin-box guides it
-routes.
+The held nets are needed because of how the router reads a routed
+database. It reads the clock trunk's wires at the default width, loses
+their non-default rule, and then tears up the trunk and its neighbours to
+mend violations that are not there (the clock nets of run r17 lost their
+connection, and 1,629 violations remained on run r19's database when the
+changed nets were routed from a DEF). A special net is neither ripped up
+nor rerouted, and its boxes are read as drawn. The router destroys the
+wire of every net, special nets included, before it writes its own, so
+the held wires are detached from their nets while it runs. Given every
+net's global routes, the router stopped on an assertion
+(``GuideProcessor::genGuides``). The stored pin access of the base
+database is dropped before routing, because the router crashed while
+writing its own back over it (``dbITerm::setAccessPoint``). A net stays
+special inside the router for the rest of a session, so a held net that
+must be routed again needs a new session.
 
 ``signoff/bgs_eco.toml`` signs off the ECO revision as the level
 ``bgs_eco``. It includes ``signoff/bgs_eco.limits.toml``, which holds the

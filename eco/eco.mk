@@ -8,20 +8,33 @@ ECO_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.
   BGS_VIEWS=$(BUILD)/views \
   LIB_FILES="$(SLOW_LIB) $(SRAM_LIBS)"
 
+# The platform's cells that the flow does not use
+ECO_DONT_USE = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(BUILD)/flow FLOW_VARIANT=eco print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')
+
 .PHONY: eco eco-signoff eco-own-checks check-eco-share check-eco-flops check-eco-pins \
   check-eco-clock-tree eco-handoff
 
-# Edits, repair and global routing on the base database, detailed routing
-# from its DEF, then the flow's fill, final report (extraction) and GDS
-# merge on the ECO variant
+# Sign-off's parasitics of the base, then edits, repair and global routing
+# on the base database, detailed routing of the changed nets in at most
+# three passes, and the flow's fill, final report (extraction) and GDS merge
+# on the ECO variant
 eco: final
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
+	signoff run signoff/bgs.toml --only parasitics --out $(ECO_WORK)/base_signoff -j $(CORES)
 	BGS_BASE=$(RESULTS) BGS_ECO=$(ECO_RESULTS) BGS_ECO_WORK=$(ECO_WORK) BGS_VIEWS=$(BUILD)/views \
+	  BGS_BASE_PARASITICS=$(ECO_WORK)/base_signoff/parasitics BGS_DONT_USE="$(ECO_DONT_USE)" \
 	  openroad -exit -no_init -threads $(CORES) eco/eco.tcl > $(ECO_WORK)/eco.log 2>&1; \
 	  status=$$?; grep '^eco:' $(ECO_WORK)/eco.log; exit $$status
-	BGS_ECO=$(ECO_RESULTS) BGS_ECO_WORK=$(ECO_WORK) BGS_VIEWS=$(BUILD)/views \
-	  openroad -exit -no_init -threads $(CORES) eco/eco_route.tcl > $(ECO_WORK)/eco_route.log 2>&1; \
-	  status=$$?; grep '^eco_route:\|^post_detail_route:' $(ECO_WORK)/eco_route.log; exit $$status
+	rm -f $(ECO_WORK)/released_nets.txt
+	for pass in 1 2 3; do \
+	  rm -f $(ECO_WORK)/route_again; \
+	  BGS_ECO_ROUTE_PASS=$$pass BGS_ECO=$(ECO_RESULTS) BGS_ECO_WORK=$(ECO_WORK) BGS_VIEWS=$(BUILD)/views \
+	    openroad -exit -no_init -threads $(CORES) eco/eco_route.tcl > $(ECO_WORK)/eco_route_$$pass.log 2>&1; \
+	  status=$$?; grep '^eco_route:\|^post_detail_route:' $(ECO_WORK)/eco_route_$$pass.log; \
+	  test $$status -eq 0 || exit $$status; \
+	  test -f $(ECO_WORK)/route_again || break; \
+	done
 	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	$(ECO_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

@@ -24,16 +24,36 @@ foreach view [glob $::env(BGS_VIEWS)/*.lib] {
   read_liberty -corner slow $view
   read_liberty -corner fast $view
 }
+
+# Time the functional mode as sign-off does, with the scan controls held
+# low. Left free, as in the base flow, scan_en reached every scan flop at
+# the functional period, and the repair split a scan enable net with a
+# small buffer that then drove 35 diode pins past the slew limit.
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc eco/bgs_eco.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source flow/fastroute.tcl
 
-# Read the base parasitics
-eco_step "reading $base/6_final.spef"
-read_spef -corner slow $base/6_final.spef
-read_spef -corner fast $base/6_final.spef
+# Keep the platform's cells that the flow never uses out of the repair. The
+# probe cells have pins on every metal, and global routing stopped on one
+# (GRT-0029).
+if {[string trim $::env(BGS_DONT_USE)] eq ""} {
+  error "eco: BGS_DONT_USE is empty"
+}
+set_dont_use $::env(BGS_DONT_USE)
+
+# Read sign-off's parasitics of the base, slow with maximum RC and fast
+# with minimum RC. With the flow's single SPEF for both corners, an AXI read
+# path that the ECO saw at +0.311 ns missed setup by 0.022 ns in sign-off.
+set parasitics $::env(BGS_BASE_PARASITICS)
+set spef(slow) $parasitics/ss_100C_1v60.spef
+set spef(fast) $parasitics/ff_n40C_1v95.spef
+foreach corner {slow fast} {
+  eco_step "reading $spef($corner)"
+  read_spef -corner $corner $spef($corner)
+}
 
 # Report the port paths under the new budgets
 set ref_outputs [get_ports {ref_valid ref_first ref_last ref_data[*]}]
@@ -145,23 +165,25 @@ proc legalize_only {cells} {
 legalize_only $moved_cells
 
 # Estimate the moved nets and keep the extracted figures of the rest
-set kept_spef $work/kept.spef
 set dropped [open $work/dropped_nets.txt w]
 foreach net [lsort -unique $touched_nets] {
   puts $dropped [$net getName]
 }
 close $dropped
-exec awk -f eco/drop_nets.awk $work/dropped_nets.txt $base/6_final.spef > $kept_spef
 estimate_parasitics -placement
-read_spef -corner slow $kept_spef
-read_spef -corner fast $kept_spef
+foreach corner {slow fast} {
+  exec awk -f eco/drop_nets.awk $work/dropped_nets.txt $spef($corner) > $work/kept_$corner.spef
+  read_spef -corner $corner $work/kept_$corner.spef
+}
 port_slacks "pins moved"
 
 # Repair setup under the new budgets. repair_design is left out: it works
 # on the whole design, and on run r19's database it went after the
 # diode-loaded nets into the SRAMs and stopped on a macro pin that is
-# dont_touch (RSZ-3006).
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning -max_passes 100
+# dont_touch (RSZ-3006). The margin of 0.2 ns covers the difference to
+# sign-off, which timed the AXI read path from m_axi_arready 0.137 ns
+# slower than this session does.
+repair_timing -setup -setup_margin 0.2 -skip_buffer_removal -skip_gate_cloning -max_passes 100
 port_slacks "repaired"
 
 # Legalize what the repair added or resized
@@ -213,7 +235,7 @@ if {$guided != [llength $rerouted]} {
   error "eco: [expr {[llength $rerouted] - $guided}] changed nets have no global route"
 }
 
-# Write the database, and the DEF that eco/eco_route.tcl routes from
+# Write the database that eco/eco_route.tcl routes
 unset_dont_touch $registers
 foreach net [$block getNets] {
   $net setDoNotTouch 0
@@ -223,5 +245,4 @@ foreach inst [$block getInsts] {
 }
 write_db $out/5_1_grt.odb
 write_sdc -no_timestamp $out/5_1_grt.sdc
-write_def $work/5_1_grt.def
 eco_step "wrote $out/5_1_grt.odb"

@@ -142,11 +142,12 @@ Not run
 
 Hand-off views were not built from this run.
 
-The ECO revision was started on this run's final database with ``make eco``
-(at 21093d5 with the two changes to ``eco/eco.tcl`` that this record's
-commit holds) and stopped by hand in detailed routing. ``eco/eco.tcl``
-moved the 36 ``ref_*`` pins to the north edge and their port buffers under
-them, and changed 37 cells (74 nets to route again)::
+ECO revision on this database
+-----------------------------
+
+``make eco`` was first started here at 21093d5 and stopped by hand in
+detailed routing. ``eco/eco.tcl`` moved the 36 ``ref_*`` pins and their
+port buffers and changed 37 cells (74 nets to route again)::
 
   eco: pins moved, ref_* outputs    setup slack 1.642 ns at slow
   eco: pins moved, AXI read inputs  setup slack 0.311 ns at slow
@@ -154,9 +155,78 @@ them, and changed 37 cells (74 nets to route again)::
 
 Its first attempt stopped in ``repair_design`` (RSZ-3006 on a net into a
 dont_touch macro pin), which works on the whole design and went after the
-diode-loaded SRAM nets; the ECO now repairs setup only. Its second stopped
+diode-loaded SRAM nets, so the ECO repairs setup only. Its second stopped
 on one conb_1 padding miss of the base database (``u_intake/u_vector_store/
-u_macro_242``), which the ECO now reports. Detailed routing from the DEF, with
-pin-box guides for the 74 changed nets, held 1,629 violations from the 4th
-to the 16th iteration and 2,287 at the 17th, and was stopped in the 18th.
-No sign-off or own check ran on the ECO revision.
+u_macro_242``), which the ECO now reports. Detailed routing from the DEF,
+with pin-box guides for the 74 changed nets, held 1,629 violations from
+the 4th to the 16th iteration and was stopped in the 18th. Most were met3
+and met4 spacing on the clock trunk, whose non-default width the router
+loses when it reads routed wires, and it then rips the trunk up.
+
+``eco/eco_route.tcl`` now routes in the ECO's own database. Every net that
+keeps its wires is held as special wiring for the router, with its wires,
+vias and patches as boxes and its own wire detached, and gets that wire
+back afterwards. The script compares every held wire before and after.
+Only the changed nets' global routes are given. The base's stored pin
+access is dropped, because the router segfaulted writing its own back
+(``dbITerm::setAccessPoint``). The first trials showed two more traps. The
+router destroys the wire of every net before it writes its own, special
+nets included, which is why the wires are detached. The path iterator
+leaves out the router's patches, so a new wire of the first full run came
+0.035 um from a held patch (sign-off ``routing`` and ``drc``, m1.2), and
+the patches are now held too. Where a new wire breaks a rule against a
+held signal net, that net is routed again in a second pass::
+
+  eco_route:  106 s: pass 1: 1 held nets at violations, to route again: {u_axi/u_read/u_stream_fifo/entries\[1709\]}
+  eco_route:  163 s: 67484 held nets keep their wires, 1 routed again
+  eco_route:  163 s: 0 router violations
+
+In the first full run sign-off's ``slack`` failed by 0.022 ns on
+``m_axi_arready`` at 55%, which ``eco/eco.tcl`` had seen at +0.311 ns on
+the flow's SPEF, and 35 diode pins missed slew behind a buffer that the
+repair had split off a scan enable net. ``eco/eco.tcl`` now times mode
+``func`` on sign-off's parasitics of the base, keeps the platform's unused
+cells out (a probe cell stopped global routing, GRT-0029) and repairs with
+a 0.2 ns margin. The final run is the second::
+
+  eco_route:   90 s: round 1, 2 nets over the antenna ratio
+  eco_route:  159 s: 67484 held nets keep their wires, 0 routed again
+  eco_route:  159 s: 0 router violations
+  SIGNOFF FAIL bgs_eco (not signed off): 13 passed; failed: frozen, routing, antenna, drc, electrical
+
+=========================================  ==================  ==================  ==================
+Figure                                     DEF trial           First full run      Final run
+=========================================  ==================  ==================  ==================
+Router violations at the end               1,629 (stopped)     0                   0
+Clock and trunk nets with new wires        not checked         0 of 5,886          0 of 5,886
+Sign-off ``routing`` beyond the base's 9   not run             1 met1 spacing      0
+Sign-off ``slack``                         not run             -0.022 ns           +0.049 ns
+Slew pins beyond the base's 90             not run             35                  13
+Sign-off ``frozen``                        not run             fails (except       fails (one cell
+                                                               names nothing)      moved 16 um)
+=========================================  ==================  ==================  ==================
+
+The wires of every net were compared with the base database outside the
+flow as well. Only the 74 rerouted nets differ, and all 5,886 clock nets
+and the 78 nets with the trunk's rule are unchanged. ``antenna`` (the
+base's 3 nets), ``routing`` (the base's 9 met4 markers at
+``u_solver/u_sums_hi``) and ``drc`` (the base's 5 m4.2 markers) fail only
+on the base's misses. ``electrical`` also fails on 13 pins of the moved
+reference net ``net9703``, whose diodes stay on its old route (worst
+1.690 ns at ``place9250/A``). ``frozen`` fails because the repair resized
+``u_axi/u_read/u_ar_slice/place10374`` on the AXI read path and
+legalization moved it by 16 um. The specification allows 3% of the cells
+to move, but the ``[frozen]`` table keeps every base cell in place, and
+without the resize the path misses setup by 0.022 ns. The ``[frozen]``
+exception ``input*`` matched no change on this database and was removed.
+
+The ECO's own checks pass on the final run, each with its fault caught:
+50 of 77,965 cells added, resized or moved (0.064%), the port registers in
+place on their leaves and chains, every ``ref_*`` pin on the north edge.
+``scripts/scan_shift.sh`` passes. ``scripts/check_clock_tree.sh`` (4.320 ns,
+0.737 ns) and ``scripts/check_outline.sh`` (48.39%) fail as on the base.
+``make eco-own-checks`` stops before the outline and scan checks when the
+tree check fails, so these two were run by hand with ``make -k``.
+
+Not run on the ECO revision: the bench, coverage, mutants, gatesim,
+``rtl``, ``crossings``, ``power`` and ``ir``, and the hand-off views.

@@ -28,5 +28,5 @@ load_ff = 10
 start = "build/flow/results/sky130hd/bgs/base/6_final.odb"
 keep = ["clock_tree", "logic", "ports", "outline", "pins", "placement"]
 layers = ["met5", "via4"]
-except = ["ref_*", "input*", "output*", "place*", "wire*"]
-reason = "the ref_* pins move to the north edge, and each one's port buffer (named input, output, place or wire by the base flow's repair) moves under its pin"
+except = ["ref_*", "output*", "place*", "wire*"]
+reason = "the ref_* pins move to the north edge, and each one's port buffer (named output, place or wire by the base flow's repair) moves under its pin"

@@ -47,8 +47,7 @@ threads: synthesis to the clock tree at ab72985, global routing onward at
 ## Status
 
 The design is not signed off, and release 1.0 is not marked: run r19 ends
-in SIGNOFF FAIL, and the ECO revision's routing on r19's database did not
-finish.
+in SIGNOFF FAIL, and so does the ECO revision on r19's database.
 Against r17, r19 meets setup and hold at every corner in both modes, the
 clock-pin slew and port register skew (`clocks`), LVS, and the throughput
 goal, and the router leaves no violation at the tile banks. Every miss
@@ -76,12 +75,14 @@ below has a row in `signoff/pending` with its figure and cause.
 The ECO revision (`bgs_eco`: the reference port on the north edge, output
 budget 50%, AXI read inputs 55%) has its scripts, constraints, sign-off
 configuration and own checks in `eco/`, `signoff/bgs_eco.toml` and
-`scripts/check_eco_*`. On r17's database `sdc`, `slack` and `equiv`
-passed and `frozen` failed on one moved buffer. On r19's database its
-edits and timing held (setup +0.114 ns), but its detailed routing of the
-changed nets kept 1,629 violations and was stopped, so no check ran;
-`doc/integration.rst` gives both revisions' figures and which one fits
-which top level. `make signoff` now builds it after the base revision.
+`scripts/check_eco_*`. On r19's database its routing leaves no router
+violation and every untouched net keeps its wires, and sign-off passes
+`slack` (+0.049 ns), `sdc`, `clocks`, `lvs` and `equiv`. It fails on the
+base revision's routing, drc and antenna misses, on 13 more slew pins of
+one moved reference net, and on `frozen`, because the repair moved one
+resized buffer on the AXI read path. `doc/integration.rst` gives both
+revisions' figures and says which revision fits which top level. `make
+signoff` builds it after the base revision.
 
 ## Building and testing
 
