@@ -128,9 +128,17 @@ foreach name $ref_names {
 
   # Move the port's own buffer under the pin
   set net [$bterm getNet]
-  set iterms [$net getITerms]
+  set iterms {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[string match "sky130_fd_sc_hd__diode_*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend diodes [$iterm getInst]
+    } else {
+      lappend iterms $iterm
+    }
+  }
   if {[llength $iterms] != 1} {
-    error "eco: $name has [llength $iterms] cell pins, expected its port buffer alone"
+    error "eco: $name has [llength $iterms] cell pins besides diodes, expected its port buffer alone"
   }
   set inst [[lindex $iterms 0] getInst]
   if {[[$inst getMaster] isSequential]} {
@@ -140,6 +148,12 @@ foreach name $ref_names {
   set cell_y [expr {[[$block getCoreArea] yMax] - [[$inst getMaster] getHeight]}]
   $inst setLocation $cell_x $cell_y
   lappend moved_cells $inst
+
+  # Move the port net's antenna diodes along, since the wire they sat on goes
+  foreach diode $diodes {
+    $diode setLocation [expr {$cell_x + [[$inst getMaster] getWidth]}] $cell_y
+    lappend moved_cells $diode
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       lappend touched_nets [$iterm getNet]
