@@ -103,32 +103,34 @@ Units
 Unit                   Instance        Function                                    First      Planned
                                                                                    estimate   cells
 =====================  ==============  ==========================================  =========  =========
-Span mapper            ``u_mapper``    Pass controller, walk, exact quotient at    6,500      15,223
+Span mapper            ``u_mapper``    Pass controller, walk, exact quotient at    6,500      19,022
                                        span ends, lane coordinates
-Tile cache             ``u_cache``     Tags, footprint check, group issue, fill    4,000      6,559
+Tile cache             ``u_cache``     Tags, footprint check, group issue, fill    4,000      6,523
                                        writes, four tile banks, window select
-Lanes                  ``u_lane`` x 4  Bilinear filter, background test, blend     4 x 1,800  4 x 1,404
-Reference output       ``u_refout``    Output FIFO, reference port, write-back     800        709
+Lanes                  ``u_lane`` x 4  Bilinear filter, background test, blend     4 x 1,800  4 x 1,401
+Reference output       ``u_refout``    Output FIFO, reference port, write-back     800        834
                                        queue
-Vector intake          ``u_intake``    Vector FIFO, test, products, vector store   5,000      5,510
-Solver                 ``u_solver``    Frame sequencer, microcode, floating-point  6,500      7,848
+Vector intake          ``u_intake``    Vector FIFO, test, products, vector store   5,000      5,760
+Solver                 ``u_solver``    Frame sequencer, microcode, floating-point  6,500      7,781
                                        unit, sums array
-AXI master             ``u_axi``       Pin slices, read and write engines,         5,000      10,686
+AXI master             ``u_axi``       Pin slices, read and write engines,         5,000      12,585
                                        panorama stream buffer, write-back
-Registers              ``u_regs``      AHB-Lite slave, crossings, configuration    2,000      3,756
+Registers              ``u_regs``      AHB-Lite slave, crossings, configuration    2,000      3,695
                                        sets, interrupt
 Top level              ``bgs``         Core reset synchronizer, tied scan outputs             14
-Total                                                                              37,000     55,921
+Total                                                                              37,000     61,818
 =====================  ==============  ==========================================  =========  =========
 
 The planned cells are the count of each unit after the synthesis of run
-r19 (commit ab72985), with the settings that ``flow/config.mk`` holds and
-the fill path of that commit. ``scripts/unit_cells.py`` counts them by unit
-and cell type on the hierarchical netlist. The counts include the 3,652
-buffers that ABC adds for fanout, which the floorplan removes with the
-cells whose outputs no unit reads. Trial s2_nf, before the change of the
-fill path, gave 51,914; the AXI unit's panorama stream buffer of 32 beats
-took the difference. The block is 1.5 times the first estimate and below the
+r20 (commit 98b0439), with the settings that ``flow/config.mk`` holds.
+``scripts/unit_cells.py`` counts them by unit and cell type on the
+hierarchical netlist. The counts include the 4,316 buffers that ABC adds
+for fanout, which the floorplan removes with the cells whose outputs no
+unit reads. Trial s2_nf, before the change of the fill path, gave 51,914,
+and run r19 55,921, where the AXI unit's panorama stream buffer of 32 beats
+took the difference. Run r20 skips Yosys's own ABC pass (see "Cell types"
+below), which adds 5,897 cells, most of them in the mapper, for 1.3% more
+cell area. The block is 1.7 times the first estimate and below the
 specification's ceiling of 74,000 x 1.5 = 111,000 cells. The mapper, the
 AXI unit and the register unit exceed their estimate most, for reasons of
 function:
@@ -186,6 +188,16 @@ smallest of the kit. Every unit shows the same pattern. Each 8-beat buffer
 of the AXI unit, for example, selects its output beat with 2,450 NAND and
 NOR cells and 521 inverters under the area script, and with 384 MUX4 and
 MUX2 cells under the default one.
+
+The ABC pass inside Yosys's own script is skipped again since run r20
+(SYNTH_ARGS = -noabc), with the default mapping script kept. After that
+pass, Yosys found registers of the solver's multiply-add unit whose next
+state equals their reset value and replaced them by constants. That holds
+only from reset, so sign-off's ``rtl`` check, which compares the netlist
+with the RTL from matching start states, found the sums arrays' inputs
+different (r19, and on r19's synthesized netlist alone). Without the pass
+the check passes on a trial synthesis of the same RTL, at 61,825 cells
+against 55,866.
 
 Full-adder cells stay out of the mapping. With the kit's full and half
 adders (trial s3_stock, 51,381 cells), the floating-point accumulator of

@@ -51,6 +51,8 @@ r19   11fe476  GDS from a clean checkout;   +0.501    0.00      +0.096    0     
                sign-off FAIL on rtl,
                routing, antenna, drc,
                electrical, recorded
+r20   98b0439  GDS from a clean checkout;   +0.362    0.00      +0.028    0         0    2.52
+               sign-off OPEN on electrical
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 
 The WNS of r02 and r03 is the flow's report after ``repair_design``, before
@@ -71,7 +73,8 @@ Records: ``r01_first_floorplan.rst``, ``r02_scan_enable_tree.rst``,
 there), ``r10_outline_probe.rst``, ``r11_scan_order.rst``,
 ``r12_bank_tracks.rst``, ``r13_first_gds.rst``, ``r14_clean_run.rst``,
 ``r15_bank_tracks.rst``, ``r16_clean_rerun.rst``, ``r17_clock_padding.rst``,
-``r17_bank_pin_trial.rst``, ``r18_trials.rst``, ``r19_closing_run.rst``.
+``r17_bank_pin_trial.rst``, ``r18_trials.rst``, ``r19_closing_run.rst``,
+``r20_closing_run.rst``.
 r18's area is trial s2_nf's synthesis, and its overflow that of trunk T4's
 global route on r17's placement (the trials at a density of 0.55
 overflowed). r19's

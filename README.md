@@ -8,11 +8,28 @@ current frame's background back into the panorama. It is one flat block in
 sky130hd at 78 MHz, with seven SRAM macros, an AXI4 master, a vector input,
 a reference output and an AHB-Lite register slave.
 
-![Layout](runs/r19_layout.png)
+![Layout](runs/r20_layout.png)
 
-The picture is run r19's GDS, drawn by `scripts/gds_picture.py`: the four
+The picture is run r20's GDS, drawn by `scripts/gds_picture.py`: the four
 turned tile banks in a row above the AXI strip on the south edge, the sums
 array and the vector store in the east column, and the logic between them.
+
+## Latest run: r20
+
+Run r20 (`runs/r20_closing_run.rst`, flow at 98b0439, sign-off at eef2f48)
+ends in SIGNOFF OPEN for `bgs`, not signed off: 27 checks pass, including
+`rtl`, `routing`, `drc`, `antenna`, `lvs`, `slack` (setup +0.362 ns at ss,
+hold +0.028 ns at ff), `clocks`, `ir`, `power` (139.6 mW) and `goals`.
+`electrical` stays open: 25 pins of one net into an SRAM input buffer slew
+1.552 ns against 1.5 ns at ss, and one sums-array output carries 34.1 fF
+against 27.6 fF. The own checks: `clk` insertion 4.106 ns against 3.5 ns
+(skew 0.653 ns, within 0.7 ns) and utilization 49.09% against 45% to 47%
+miss; latency, four-state reset and scan shift pass. Synthesis gives 61,818
+cells. The ECO revision was built on r20's database (0 router violations,
+74,042 untouched nets keep their wires) but its sign-off and own checks did
+not run, and no hand-off views were built from r20. Release 1.0 is not
+marked. The table below gives run r19's figures where r20 has none of its
+own.
 
 ## Targets and results
 
@@ -108,7 +125,7 @@ catch.
 | `make signoff` | `make final`, every sign-off check, then the own checks |
 | `make own-checks` | The own checks on the final database, each with its fault |
 | `make eco` | The ECO revision on the base revision's final database (`FLOW_VARIANT=eco`) |
-| `make handoff` | GDS, LEF, netlist, SDC, SPEF, and Liberty a corner a session, into `build/handoff`, then the ECO revision's into `build/handoff_eco` |
+| `make handoff` | the base revision's GDS, LEF, netlist, SDC, SPEF and Liberty at ss, tt and ff into `build/handoff`, each read back (`scripts/handoff.sh`); `make eco-handoff` builds the ECO revision's into `build/handoff_eco` |
 | `make rate-1080p`, `make pace-1080p`, `make pace-workload` | Bench runs outside CI: the rate at 1920 x 1088 and the frame pace at the reference store's rate |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model-check` | Runs the reference model's self-checks |
