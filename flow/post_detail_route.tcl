@@ -5,7 +5,6 @@
 # ratio again (run r15: 176 nets, worst 1762 against 400). Each round
 # repairs them on the routed wires and routes the changed nets again.
 set block [ord::get_db_block]
-set rounds $::env(BGS_ANTENNA_ROUNDS)
 
 # Find the nets that an error message names, as a pin or as a net
 proc bgs_nets_in_message {block message} {
@@ -58,35 +57,49 @@ proc bgs_route_again {block} {
   error "post_detail_route: detailed routing failed five times"
 }
 
-for {set round 1} {$round <= $rounds} {incr round} {
-  set violations [check_antennas]
-  puts "post_detail_route: round $round, $violations nets over the antenna ratio"
-  if {$violations == 0} {
-    break
-  }
-
-  # Take the trunk's non-default rule off while the repair routes its diodes
-  # globally. With it, the repair stopped on GRT-0183 (heap underflow in 3D
-  # maze routing) in the antenna round of trial t3, as global routing did
-  # before flow/pre_global_route.tcl took the rule off there.
-  set ndr_nets {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      lappend ndr_nets [list $net $rule]
-      $net setNonDefaultRule NULL
+# Antenna rounds: repair on the routed wires, route the changed nets again
+proc bgs_antenna_rounds {block tag} {
+  set rounds $::env(BGS_ANTENNA_ROUNDS)
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violations [check_antennas]
+    puts "post_detail_route: $tag round $round, $violations nets over the antenna ratio"
+    if {$violations == 0} {
+      break
     }
+
+    # Take the trunk's non-default rule off while the repair routes its diodes
+    # globally. With it, the repair stopped on GRT-0183 (heap underflow in 3D
+    # maze routing) in the antenna round of trial t3, as global routing did
+    # before flow/pre_global_route.tcl took the rule off there.
+    set ndr_nets {}
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL"} {
+        lappend ndr_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+      }
+    }
+    set inserted [repair_antennas -ratio_margin 10]
+    foreach pair $ndr_nets {
+      lassign $pair net rule
+      $net setNonDefaultRule $rule
+    }
+    if {!$inserted} {
+      puts "post_detail_route: $tag round $round inserted no diode"
+      break
+    }
+    check_placement
+    bgs_route_again $block
   }
-  set inserted [repair_antennas -ratio_margin 10]
-  foreach pair $ndr_nets {
-    lassign $pair net rule
-    $net setNonDefaultRule $rule
-  }
-  if {!$inserted} {
-    puts "post_detail_route: round $round inserted no diode"
-    break
-  }
-  check_placement
-  bgs_route_again $block
 }
 
+# The ECO's routing takes the procs above and runs its own rounds
+if {[info exists ::bgs_route_procs_only]} {
+  return
+}
+
+bgs_antenna_rounds $block routing
+
+# Slews and SRAM output loads on the routed wires, and the rounds again on
+# the nets that it changes
+source [file join [file dirname [info script]] post_route_electrical.tcl]
