@@ -13,7 +13,7 @@ SRAM_LIBS = $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 RESULTS = $(BUILD)/flow/results/sky130hd/bgs/$(FLOW_VARIANT)
 
 .PHONY: views synth floorplan place cts route final cases model-check check-signoff-early check-floorplan ci clean \
-  signoff power-sources own-checks check-clock-tree check-outline check-reset-x check-latency scan-shift handoff
+  signoff signoff-base power-sources own-checks check-clock-tree check-outline check-reset-x check-latency scan-shift handoff
 
 VIEWS = $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
@@ -74,12 +74,17 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
+# The base revision's sign-off, its own checks and the ECO's build run side
+# by side; the ECO's sign-off follows, so that two sign-offs never share the
+# machine's memory
 signoff: final
 	$(MAKE) power-sources
-	signoff run signoff/bgs.toml -j $(CORES) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) -k own-checks || status=1; \
-	  $(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k -j 3 signoff-base own-checks eco; status=$$?; \
+	  $(MAKE) eco-signoff-run || status=1; \
 	  exit $$status
+
+signoff-base:
+	signoff run signoff/bgs.toml -j $(CORES) $(SIGNOFF_ARGS)
 
 # Supply feed points at the met5 strap ends (a generated, committed include)
 power-sources:

@@ -720,6 +720,24 @@ stop such a round on a pin without an access point (DRT-1231); the round
 then takes up that net's wires and routes again. On r16's routed database,
 two rounds took the nets over the ratio from 177 to 34 and then to 11.
 
+The margin of the timing repair does not cover a net that the detailed
+router lays round an obstacle. Run r20 signed off with one net at 1.552 ns
+(1.58 mm of wire between ends 0.5 mm apart, 24 diodes, 334 fF, into the
+input buffer of the vector store's ``din0[5]``) and one SRAM output at
+34.1 fF against its 27.56 fF (``u_solver/u_sums_lo`` ``dout1[30]``, 30 fF
+of wire to a register 32 um away). A resizer pass after the antenna
+rounds stopped on inconsistent parasitics (EST-0104). After the antenna
+rounds, ``flow/post_route_electrical.tcl`` therefore extracts the routed
+wires with the platform's extraction rules, in a process of its own, and
+takes every net whose slew at the slow corner is above 1.2 ns (80% of
+1.5 ns) or whose load on an SRAM output is above 80% of 27.56 fF. A slew
+net gets a ``buf_4`` halfway between its driver and its loads, an SRAM
+output a ``buf_2`` beside its pin. The net's wires and diodes are taken
+up, the new cells are legalized with every other cell locked, and the
+changed nets are routed again and get their own antenna rounds. This
+extraction read 1.46 ns on r20's net where sign-off read 1.552 ns, which
+the 80% share covers. Clock nets are left alone and listed in the log.
+
 Late change
 -----------
 
@@ -746,8 +764,10 @@ holds the write-back path, stand at x 2,075 to 2,370 um and y 552 to
 696 um, and each output reaches its west pin through a chain of 5 to 14
 repeaters that ends in the north-west corner. A register moved to the new
 pins would leave its clock leaf by about 2 mm, so the ECO moves no
-register. It moves each port's own buffer, the last cell of its chain,
-under the new pin instead.
+register. It adds a buffer under each new pin instead, driven by the
+port's own buffer, the last cell of its chain, which stays where it
+stands. No cell of the base revision moves, so the ``[frozen]`` table can
+hold the place of every cell.
 
 The ECO is ``eco/eco.tcl`` with the constraints ``eco/bgs_eco.sdc``, and
 ``make eco`` runs it on the base revision's final database. It works in
@@ -758,8 +778,8 @@ these steps:
    ``ref_first``, ``ref_last``, ``ref_data[0]`` to ``ref_data[31]``. The
    north-west 400 x 300 um of the core, kept at half density, lies below
    them.
-#. Each port buffer is placed under its pin and legalized, with every
-   other cell locked.
+#. A ``sky130_fd_sc_hd__buf_4`` is added under each pin and legalized,
+   with every other cell locked.
 #. Timing is read in mode ``func`` at the slow and fast corners, with
    the parasitics that sign-off extracts from the base revision (``make
    eco`` runs ``signoff run signoff/bgs.toml --only parasitics`` first).
@@ -772,9 +792,13 @@ these steps:
    tree cannot change. ``repair_design`` is left out, because it works on
    the whole design and stopped on a dont_touch SRAM pin (RSZ-3006) on run
    r19's database.
-#. The cells that moved or changed size are legalized with all others
-   locked. The wires of their nets are taken up and global routing routes
-   those nets again incrementally.
+#. A cell that the repair sized up keeps its size only where the larger
+   cell fits in its row without touching a neighbour or a placement
+   blockage. Any other gets its base size back and is marked dont_touch,
+   and the repair runs again, at most four times. The cells that the
+   repair added are then legalized with all others locked, so no cell of
+   the base moves. The wires of the changed cells' nets are taken up and
+   global routing routes those nets again incrementally.
 #. ``eco/eco_route.tcl`` routes the nets without wires in detail, with
    the global router's guides of those nets alone. Every other net is
    held: for the router it is special wiring with the same boxes (wires,
@@ -811,8 +835,8 @@ must be routed again needs a new session.
 late change's port budgets and a ``[frozen]`` table, ahead of the locked
 limits, so that the new budgets bind first. The table compares the ECO's
 database with the base revision's and keeps the clock tree, the logic, the
-ports, the outline, every pin but ``ref_*``, the place of every cell but
-the port buffers, and the met5 straps with their vias. Four scripts cover
+ports, the outline, every pin but ``ref_*``, the place of every cell, and
+the met5 straps with their vias. Four scripts cover
 what sign-off does not measure:
 
 =================================  ==========================================

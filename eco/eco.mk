@@ -12,7 +12,7 @@ ECO_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.
 ECO_DONT_USE = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(BUILD)/flow FLOW_VARIANT=eco print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')
 
-.PHONY: eco eco-signoff eco-own-checks check-eco-share check-eco-flops check-eco-pins \
+.PHONY: eco eco-signoff eco-signoff-run eco-own-checks check-eco-share check-eco-flops check-eco-pins \
   check-eco-clock-tree eco-handoff
 
 # Sign-off's parasitics of the base, then edits, repair and global routing
@@ -39,6 +39,9 @@ eco: final
 	$(ECO_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 eco-signoff: eco
+	$(MAKE) eco-signoff-run
+
+eco-signoff-run:
 	signoff run signoff/bgs_eco.toml -j $(CORES) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) -k eco-own-checks || status=1; \
 	  exit $$status

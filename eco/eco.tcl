@@ -112,7 +112,7 @@ set die [$block getDieArea]
 set pin_x0 230.0
 set pin_step 4.6
 set touched_nets {}
-set moved_cells {}
+set port_buffers {}
 foreach name $ref_names {
   set track [expr {round(($pin_x0 * $dbu - $met2_x0) / $met2_pitch)}]
   set x [expr {($met2_x0 + $track * $met2_pitch) / double($dbu)}]
@@ -124,59 +124,29 @@ foreach name $ref_names {
   puts [format "eco: pin %-12s %s %.3f %.3f %.3f %.3f" $name [[$box getTechLayer] getName] \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  lappend touched_nets [$bterm getNet]
 
-  # Move the port's own buffer under the pin
+  # Add a buffer under the pin. The base's port buffer stays where it
+  # stands and drives the new one, so that no cell of the base moves.
   set net [$bterm getNet]
-  set iterms {}
-  set diodes {}
-  foreach iterm [$net getITerms] {
-    if {[string match "sky130_fd_sc_hd__diode_*" [[[$iterm getInst] getMaster] getName]]} {
-      lappend diodes [$iterm getInst]
-    } else {
-      lappend iterms $iterm
-    }
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -location [list $x [expr {([[$block getCoreArea] yMax] - 2720) / double($dbu)}]] \
+    -buffer_name eco_port_buffer]
+  set inst [sta::sta_to_db_inst $buffer]
+  if {$inst eq "NULL" || $inst eq ""} {
+    error "eco: no buffer added at $name"
   }
-  if {[llength $iterms] != 1} {
-    error "eco: $name has [llength $iterms] cell pins besides diodes, expected its port buffer alone"
-  }
-  set inst [[lindex $iterms 0] getInst]
-  if {[[$inst getMaster] isSequential]} {
-    error "eco: $name is driven by register [$inst getName], expected a buffer"
-  }
-  set cell_x [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}]
-  set cell_y [expr {[[$block getCoreArea] yMax] - [[$inst getMaster] getHeight]}]
-  $inst setLocation $cell_x $cell_y
-  lappend moved_cells $inst
-
-  # Move the port net's antenna diodes along, since the wire they sat on goes
-  foreach diode $diodes {
-    $diode setLocation [expr {$cell_x + [[$inst getMaster] getWidth]}] $cell_y
-    lappend moved_cells $diode
-  }
+  lappend port_buffers $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
       lappend touched_nets [$iterm getNet]
     }
   }
 }
-eco_step "moved [llength $ref_names] pins and [llength $moved_cells] port buffers"
+eco_step "moved [llength $ref_names] pins and added [llength $port_buffers] port buffers"
 
-# Legalize the moved buffers alone
-proc legalize_only {cells} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-}
-legalize_only $moved_cells
+# Legalize the added cells alone
+source flow/legalize_only.tcl
+legalize_only $port_buffers
 
 # Estimate the moved nets and keep the extracted figures of the rest
 set dropped [open $work/dropped_nets.txt w]
@@ -191,24 +161,92 @@ foreach corner {slow fast} {
 }
 port_slacks "pins moved"
 
-# Repair setup under the new budgets. repair_design is left out: it works
-# on the whole design, and on run r19's database it went after the
-# diode-loaded nets into the SRAMs and stopped on a macro pin that is
-# dont_touch (RSZ-3006). The margin of 0.2 ns covers the difference to
-# sign-off, which timed the AXI read path from m_axi_arready 0.137 ns
-# slower than this session does.
-repair_timing -setup -setup_margin 0.2 -skip_buffer_removal -skip_gate_cloning -max_passes 100
+# Rows and blockages, to see whether a resized cell fits where it stands
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+proc fits_in_place {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set in_row 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set in_row 1
+      break
+    }
+  }
+  if {!$in_row} {
+    return 0
+  }
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] < [$box xMax] && [$area xMax] > [$box xMin] && [$area yMin] < [$box yMax] && [$area yMax] > [$box yMin]} {
+      return 0
+    }
+  }
+  if {[dict exists $::row_cells [$box yMin]]} {
+    foreach entry [dict get $::row_cells [$box yMin]] {
+      lassign $entry x_min x_max other
+      if {$other ne $inst && $x_min < [$box xMax] && $x_max > [$box xMin]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Repair setup under the new budgets. A cell that the repair sizes up keeps
+# its place only where the larger cell fits there. One that does not fit
+# gets its base size back and is held, and the repair runs again, so that
+# legalization moves only the cells that the ECO adds and the base's
+# placement stays frozen. repair_design is left out: it works on the whole
+# design, and on run r19's database it went after the diode-loaded nets into
+# the SRAMs and stopped on a macro pin that is dont_touch (RSZ-3006). The
+# margin of 0.2 ns covers the difference to sign-off, which timed the AXI
+# read path from m_axi_arready 0.137 ns slower than this session does.
+set db [ord::get_db]
+for {set round 1} {$round <= 4} {incr round} {
+  repair_timing -setup -setup_margin 0.2 -skip_buffer_removal -skip_gate_cloning -max_passes 100
+  set put_back 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_masters $name]} continue
+    set master [dict get $base_masters $name]
+    if {$master eq [[$inst getMaster] getName]} continue
+    if {[fits_in_place $inst]} {
+      incr resized
+    } else {
+      $inst swapMaster [$db findMaster $master]
+      $inst setDoNotTouch 1
+      incr put_back
+    }
+  }
+  eco_step "repair round $round: $resized cells resized in place, $put_back put back and held"
+  if {$put_back == 0} {
+    break
+  }
+}
 port_slacks "repaired"
 
-# Legalize what the repair added or resized
-set changed $moved_cells
+# Legalize what the repair added; resized cells keep their places
+set added $port_buffers
+set changed $port_buffers
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $base_masters $name] || [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $base_masters $name]} {
+    if {[lsearch -exact $port_buffers $inst] < 0} {
+      lappend added $inst
+      lappend changed $inst
+    }
+  } elseif {[dict get $base_masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   }
 }
-legalize_only $changed
+legalize_only $added
 
 # Report, and do not stop on, a conb_1 padding miss: the base database
 # can hold one next to a cell that the base flow placed after its last

@@ -266,8 +266,9 @@ if {[info exists ::env(BGS_ANTENNA_ROUNDS)]} {
   set antenna_rounds $::env(BGS_ANTENNA_ROUNDS)
 }
 
-# Take bgs_route_again from the base flow's hook without its rounds
-set ::env(BGS_ANTENNA_ROUNDS) 0
+# Take bgs_route_again from the base flow's hook without its rounds and
+# its electrical repair
+set ::bgs_route_procs_only 1
 source flow/post_detail_route.tcl
 
 for {set round 1} {$round <= $antenna_rounds} {incr round} {

@@ -22,11 +22,12 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 # Frozen since the base revision's routed database: the clock tree, the
-# macros and the grid's met5 straps and their vias. Only the reference
-# port's own buffers may move, and only the ref_* pins.
+# macros and the grid's met5 straps and their vias, and the place of every
+# cell. Only the ref_* pins move; the ECO adds cells and resizes cells in
+# place.
 [frozen]
 start = "build/flow/results/sky130hd/bgs/base/6_final.odb"
 keep = ["clock_tree", "logic", "ports", "outline", "pins", "placement"]
 layers = ["met5", "via4"]
-except = ["ref_*", "output*", "place*", "wire*"]
-reason = "the ref_* pins move to the north edge, and each one's port buffer (named output, place or wire by the base flow's repair) moves under its pin"
+except = ["ref_*"]
+reason = "the ref_* pins move to the north edge"
