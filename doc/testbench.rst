@@ -64,6 +64,7 @@ Plusarg                    Use
 ``+ref_pace=0|1``          ``ref_ready`` at the reference store's pace
 ``+frame_time=0|1``        Hold both passes of every frame to the frame time
 ``+status_poll=0|1``       Read STATUS at every poll and compare INTAKE_OPEN with the vector port
+``+port_trace=0|1``        Print every output port at each ``clk`` edge where one has changed
 ``+random_sram``           Fill the SRAM models with random words at time zero
 =========================  ====================================================================
 
@@ -407,39 +408,77 @@ Weaknesses
 - FRAME_COUNT passes 64 only in run 6, and only over repeated frames without
   vectors. No run completes more than 67 frames, so bits 7 and up of
   FRAME_COUNT are never set.
+- Mutants 93 and 110 rest on the runs alone. No proof shows that no
+  stimulus moves a port, and no run checks the fill order or its cycles.
+- ``+port_trace=1`` samples the ``hclk`` outputs on ``clk`` edges, so a
+  change that is undone between two ``clk`` edges is not printed.
 
 Mutants that no port shows
 --------------------------
 
-A few mutants of the sign-off draw change no port under any stimulus that the
-specification allows, or change only when a fill is requested. The table
-gives the reason for each, so that they are not chased again. With the
-present RTL and runs, ``signoff run signoff/bgs.toml --only bench,mutants``
+Eight mutants of the sign-off draw survive. Six of them change no port under
+any stimulus that the specification allows. The other two (93 and 110) change
+the cache's choices but changed no port in any run below. The table gives the
+reason for each, so that they are not chased again. With the
+RTL and runs of run r20, ``signoff run signoff/bgs.toml --only bench,mutants``
 catches 27 of 30 mutants over all modules and 15 of 20 in control logic,
 against bars of 26 and 14.
 
-=================================================  ==========================================================
-Mutant                                             Why no port shows it
-=================================================  ==========================================================
-Prediction coefficient p6 not reset                The solver loads all eight coefficients when it opens a
-(``bgs_intake_pred``)                              frame, before the intake tests a vector
-``held_qx`` inverted while held                    NX and NY leave the divider in consecutive cycles, so the
-(``bgs_mapper_quot``)                              held value is read in the cycle after it is loaded
-``wb_credit`` not reset (``bgs_axi_write``)        Reloaded from reset state at the first ``clk`` edge of a
-                                                   reset, which lasts at least 8 edges
-``coef_set`` not reset (``bgs_solver_seq``)        Written at the end of every mapping, before it is read
-``exp_c`` kept by a multiply, ``phase`` kept in    A multiply clears the addend's mantissa, and a zero
-``ST_IDLE`` (``bgs_solver_fpu``)                   addend is known by its mantissa alone. Every operation
-                                                   ends in phase 0
-``box_valid`` stuck after a window                 The first window of every pass starts a new box anyway
-(``bgs_cache_prefetch``)                           (group count 0)
-``fill_req_valid`` stuck at 1 in ``request_free``  The cache then waits for ``fill_req_ready`` before it
-(``bgs_cache``)                                    raises a fill request, so a request made while the
-                                                   address path is busy leaves a cycle later. No sample
-                                                   changes, and the workload's cycles do not change at all
-=================================================  ==========================================================
+====  ===============================================  ==========================================================
+No.   Mutant                                           Why no port shows it
+====  ===============================================  ==========================================================
+7     Prediction coefficient p6 not reset              The solver writes all eight coefficients when it opens a
+      (``bgs_intake_pred``)                            frame, and the intake opens only after that
+15    ``held_qx`` inverted while held                  NX and NY leave the divider in consecutive cycles of the
+      (``bgs_mapper_quot``)                            same clock, so the held value is read in the cycle after
+                                                       it is loaded
+16    ``wb_credit`` not reset (``bgs_axi_write``)      Reloaded from reset state at the first ``clk`` edge of a
+                                                       reset, which lasts at least 8 edges. Only an update group
+                                                       reads it
+93    ``box_valid`` stuck after a window               The first window of every pass starts a new box anyway
+      (``bgs_cache_prefetch``)                         (group count 0). Until then the old box only changes
+                                                       which unneeded slot a fill replaces
+99    ``phase`` kept in ``ST_IDLE``                    Every operation ends in phase 0, and every state that
+      (``bgs_solver_fpu``)                             does not step the phase is entered in phase 0
+101   ``exp_c`` kept by a multiply                     A multiply clears the addend's mantissa, a zero addend is
+      (``bgs_solver_fpu``)                             known by its mantissa alone, and every FMA and FMS loads
+                                                       its own addend
+106   ``coef_set`` not reset (``bgs_solver_seq``)      Written at the end of every mapping, in the cycle that
+                                                       sets ``coef_pending``, which the send branch waits for
+110   ``fill_req_valid`` stuck at 1 in                 The cache waits for ``fill_req_ready`` before it raises
+      ``request_free`` (``bgs_cache``)                 a fill request, so the request reaches the address unit
+                                                       a cycle later. The 16 read bursts of the fill ahead of
+                                                       it take longer than the address, so no AR moves. Only a
+                                                       request that meets a full fill queue (four tiles) with
+                                                       the AR channel idle could move one
+====  ===============================================  ==========================================================
 
 The random starts of runs 2 to 12 also reach for the mutants that lose a
-reset. None of the three above is caught, because each of those registers
+reset. Mutants 7, 16 and 106 are not caught, because each of those registers
 is written before it is read after every reset of the specified
 length.
+
+The port traces agree with the table. The bench was built on the mutated
+design that sign-off writes for run r20 (``mutants/mutated.v`` in its
+folder), which selects one mutant with ``+signoff_mutant=N`` and none with
+N = 150. Each of the eight mutants was compared with no mutant over the 12
+sign-off runs and 5 more, all with ``+port_trace=1``:
+
+- ``workload`` at ``+mem_latency=86 +mem_interleave=1``;
+- ``stress`` on ``zoom`` (seed 3) at ``+mem_latency=86 +mem_stall=40``;
+- ``stress`` on ``roll`` (seed 2) at ``+mem_latency=4 +mem_stall=0 +ref_stall=0``;
+- ``core_reset`` on ``zoom`` (seed 12) and on ``degenerate`` (seed 13),
+  both from random starts.
+
+Every mutant printed the same ``PORTS`` lines as the design without a mutant
+in all 17 runs (714,935 lines over the set). Mutant 0, an AW slice bit
+stuck at 1, changed the trace in all 17, so the comparison does see a
+change. The workload at a latency of 86 cycles fails its cycle bound in every
+build, the unmutated one included (246,575 cycles against 208,000), because
+the bound holds for the default latency only.
+
+To repeat the comparison for a new draw, build the bench as sign-off does
+with ``mutated.v`` in place of the RTL files, run each run string with
+``+port_trace=1``, once with ``+signoff_mutant=N`` and once with
+``+signoff_mutant=`` set to the number of mutants, and compare the ``PORTS``
+lines of the two logs.

@@ -83,6 +83,7 @@ module bgs_tb #(
   bit     status_poll;
   bit     frame_time_check;
   bit     random_start;
+  bit     port_trace;
   logic [31:0] start_marker;
 
   // Case data
@@ -497,6 +498,7 @@ module bgs_tb #(
     ahb_wait_bound = 12;
     ref_pace = 1'b0;
     frame_time_check = 1'b0;
+    port_trace = 1'b0;
     status_poll = test_name != "workload" && test_name != "frame_pace";
     case (test_name)
       "workload": begin
@@ -566,6 +568,7 @@ module bgs_tb #(
     if ($value$plusargs("ref_pace=%d", value)) ref_pace = value != 0;
     if ($value$plusargs("status_poll=%d", value)) status_poll = value != 0;
     if ($value$plusargs("frame_time=%d", value)) frame_time_check = value != 0;
+    if ($value$plusargs("port_trace=%d", value)) port_trace = value != 0;
 
     power_order = random_below(2);
     if ($value$plusargs("power_order=%d", value)) power_order = value;
@@ -725,6 +728,22 @@ module bgs_tb #(
       frame_writes[i] = 0;
     write_frames.delete();
   endfunction
+
+  // Port trace
+  // The hclk outputs are sampled on clk edges too, so a change that is undone between two
+  // clk edges is not printed.
+  wire [340:0] port_word = {m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awcache,
+                            m_axi_awprot, m_axi_awvalid, m_axi_wdata, m_axi_wstrb, m_axi_wlast, m_axi_wvalid,
+                            m_axi_bready, m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst,
+                            m_axi_arcache, m_axi_arprot, m_axi_arvalid, m_axi_rready, vec_ready, ref_valid,
+                            ref_data, ref_first, ref_last, ahb_hrdata, ahb_hreadyout, ahb_hresp, irq, scan_out};
+  logic [340:0] port_word_seen = '0;
+
+  always @(posedge clk) begin
+    if (port_trace && port_word != port_word_seen)
+      $display("PORTS %0d %h", cycle, port_word);
+    port_word_seen <= port_word;
+  end
 
   // Port quiescence during core reset
   always @(posedge clk) begin
