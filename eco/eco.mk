@@ -13,7 +13,7 @@ ECO_DONT_USE = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DES
   WORK_HOME=$(BUILD)/flow FLOW_VARIANT=eco print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')
 
 .PHONY: eco eco-signoff eco-signoff-run eco-own-checks check-eco-share check-eco-flops check-eco-pins \
-  check-eco-clock-tree eco-handoff
+  check-eco-clock-tree check-eco-outline check-eco-scan-shift eco-handoff
 
 # Sign-off's parasitics of the base, then edits, repair and global routing
 # on the base database, detailed routing of the changed nets in at most
@@ -48,8 +48,14 @@ eco-signoff-run:
 
 # Own checks of the ECO, each with its fault, and the base's layout checks
 # on the ECO database
-eco-own-checks: check-eco-share check-eco-flops check-eco-pins check-eco-clock-tree
-	$(MAKE) -k check-outline scan-shift FINAL_ODB=$(ECO_ODB)
+eco-own-checks: check-eco-share check-eco-flops check-eco-pins check-eco-clock-tree check-eco-outline \
+  check-eco-scan-shift
+
+check-eco-outline:
+	$(MAKE) check-outline FINAL_ODB=$(ECO_ODB)
+
+check-eco-scan-shift:
+	$(MAKE) scan-shift FINAL_ODB=$(ECO_ODB)
 
 check-eco-share:
 	scripts/check_eco_share.sh --faults $(FINAL_ODB) $(ECO_ODB)
