@@ -101,5 +101,9 @@ if {[info exists ::bgs_route_procs_only]} {
 bgs_antenna_rounds $block routing
 
 # Slews and SRAM output loads on the routed wires, and the rounds again on
-# the nets that it changes
-source [file join [file dirname [info script]] post_route_electrical.tcl]
+# the nets that it changes. A repair that stops is reported and the flow
+# goes on, so that sign-off judges the slews and loads as routed.
+if {[catch {source [file join [file dirname [info script]] post_route_electrical.tcl]} message]} {
+  puts "post_detail_route: ERROR electrical repair stopped: $message"
+  puts $::errorInfo
+}

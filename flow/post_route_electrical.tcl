@@ -16,12 +16,12 @@
 # routed again and get their own antenna rounds. Clock nets are left alone
 # and listed.
 
-set bgs_el_share 0.8
-set bgs_el_slew_limit 1.5
-set bgs_el_slew_buffer sky130_fd_sc_hd__buf_4
-set bgs_el_load_buffer sky130_fd_sc_hd__buf_2
+set ::bgs_el_share 0.8
+set ::bgs_el_slew_limit 1.5
+set ::bgs_el_slew_buffer sky130_fd_sc_hd__buf_4
+set ::bgs_el_load_buffer sky130_fd_sc_hd__buf_2
 # The SRAM models give every output 0.02756 pF
-set bgs_el_load_limit 0.02756
+set ::bgs_el_load_limit 0.02756
 
 # Parasitics of the routed wires, extracted in a process of its own. After
 # extraction in this session, the detailed router stopped on non-orthogonal
@@ -184,7 +184,7 @@ if {[llength $slew_nets] + [llength $load_nets] > 0} {
     lassign [bgs_el_center $pin] x y
     set name "bgs_load_buffer_$index"
     lappend changed $net
-    if {[catch {insert_buffer -net [get_nets [$net getName]] -buffer_cell $bgs_el_load_buffer \
+    if {[catch {insert_buffer -net [get_nets [$net getName]] -buffer_cell $::bgs_el_load_buffer \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name} buffer]} {
       puts "post_route_electrical: no buffer on [$net getName], routed again as it is: $buffer"
       continue
@@ -224,7 +224,7 @@ if {[llength $slew_nets] + [llength $load_nets] > 0} {
     set y [expr {($dy + $ly / [llength $loads]) / 2.0 / $dbu}]
     set name "bgs_slew_buffer_$index"
     lappend changed $net
-    if {[catch {insert_buffer -net [get_nets [$net getName]] -buffer_cell $bgs_el_slew_buffer \
+    if {[catch {insert_buffer -net [get_nets [$net getName]] -buffer_cell $::bgs_el_slew_buffer \
       -location [list $x $y] -buffer_name $name} buffer]} {
       puts "post_route_electrical: no buffer on [$net getName], routed again as it is: $buffer"
       continue
