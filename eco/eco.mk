@@ -18,7 +18,9 @@ ECO_DONT_USE = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DES
 # Sign-off's parasitics of the base, then edits, repair and global routing
 # on the base database, detailed routing of the changed nets in at most
 # three passes, and the flow's fill, final report (extraction) and GDS merge
-# on the ECO variant
+# on the ECO variant. The flow's do- steps depend on one another only by
+# their order, so they run one at a time even under make -j (in run r21
+# the fill step ran beside the final one and the ECO had no database).
 eco: final
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
 	signoff run signoff/bgs.toml --only parasitics --out $(ECO_WORK)/base_signoff -j $(CORES)
@@ -36,7 +38,7 @@ eco: final
 	  test -f $(ECO_WORK)/route_again || break; \
 	done
 	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
-	$(ECO_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(ECO_FLOW) -j 1 do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 eco-signoff: eco
 	$(MAKE) eco-signoff-run
