@@ -72,6 +72,9 @@ check-eco-clock-tree:
 	BGS_VIEWS=$(BUILD)/views BGS_SDC=eco/bgs_eco.sdc BGS_PLACED_ODB=$(RESULTS)/3_5_place_dp.odb \
 	  scripts/check_clock_tree.sh --faults $(ECO_ODB)
 
-# Hand-off views of the ECO revision, beside the base revision's
-eco-handoff: eco
+# Hand-off views of the ECO revision, beside the base revision's, from the
+# ECO's database as built (make eco rebuilds it)
+eco-handoff:
 	BGS_VIEWS=$(BUILD)/views scripts/handoff.sh $(ECO_RESULTS) eco/bgs_eco.sdc $(BUILD)/handoff_eco
+	mkdir -p $(BUILD)/handoff_eco/eco
+	cp eco/eco.tcl eco/eco_route.tcl eco/drop_nets.awk eco/bgs_eco.sdc eco/eco.mk $(BUILD)/handoff_eco/eco/

@@ -21,11 +21,13 @@ for file in $results/6_final.odb $results/6_final.spef $results/6_final.gds $sdc
   fi
 done
 
-# Clear the views of an earlier run, then copy the layout and parasitics
+# Clear the views of an earlier run, then copy the database, layout and
+# parasitics
 logs=$out/logs
 mkdir -p $logs
 rm -f $out/bgs.* $out/bgs_*.lib $logs/*
 echo "handoff: writing the views of $results to $out"
+cp $results/6_final.odb $out/bgs.odb
 cp $results/6_final.gds $out/bgs.gds
 cp $results/6_final.spef $out/bgs.spef
 
@@ -44,7 +46,7 @@ grep '^handoff:' $logs/check.log
 
 # Require every view
 missing=0
-for view in bgs.gds bgs.spef bgs.lef bgs.v bgs.sdc bgs_ss_100C_1v60.lib bgs_tt_025C_1v80.lib bgs_ff_n40C_1v95.lib; do
+for view in bgs.odb bgs.gds bgs.spef bgs.lef bgs.v bgs.sdc bgs_ss_100C_1v60.lib bgs_tt_025C_1v80.lib bgs_ff_n40C_1v95.lib; do
   if [ ! -s $out/$view ]; then
     echo "handoff: $out/$view is missing"
     missing=$((missing + 1))
