@@ -21,10 +21,10 @@ shift       Both      20 MHz             Scan shift on ``clk`` and ``hclk``
 ==========  ========  =================  =====================================
 
 The specification allows 3.5 ns of ``clk`` insertion delay inside the block
-and 0.7 ns of skew at the slow corner. Run r19's final database has
-4.013 ns on average (4.320 ns at most) and 0.737 ns of skew, so both are
-missed, and sign-off reads a mean arrival of 3.983 ns at the port
-registers. The vector and reference
+and 0.7 ns of skew at the slow corner. Run r21's final database has
+3.753 ns on average (4.105 ns at most) and 0.653 ns of skew, so the delay
+is missed and the skew met, and sign-off reads a mean arrival of 3.742 ns
+at the port registers. The vector and reference
 streams are synchronous to the pre-analysis engine and the reference store,
 so you must balance their clock leaves with this insertion delay. The
 timing model gives the exact figure of each revision.
@@ -95,9 +95,10 @@ so no chip wire can cross it.
 
 The block's static IR drop is held within 2% of 1.6 V, or 32 mV a rail,
 measured from these pins. The drop of the chip's grid up to the pins adds
-to it, so it must come out of the chip's own share. The estimated load is
-about 116 mW (60 mW of logic and 8 mW in each of the seven SRAMs), or
-72 mA at 1.6 V.
+to it, so it must come out of the chip's own share. Sign-off of run r21
+reads 139.6 mW at ss with the bench's workload activity (83.6 mW of it in
+the SRAMs, 8 mW each, an estimate from the specification), or 87 mA at
+1.6 V, and a drop of 17.5 mV (1.096%) on VDD and 17.1 mV on VSS.
 
 Scan
 ----
@@ -148,7 +149,8 @@ Revisions
 ``bgs`` is delivered in two revisions with the same RTL, netlist function,
 clock tree, macros and grid. The base revision is the flow's routed
 database. The ECO revision is that database after ``eco/eco.tcl``, which
-moves the reference port to the north edge for the late change. Both have
+moves the reference port to the north edge for the late change and adds a
+``buf_4`` under each moved pin. No cell of the base moves. Both have
 the same outline, supply pins, resets and scan chains, so the sections
 above hold for both, except for the rows below.
 
@@ -166,7 +168,7 @@ Item                                 Base revision                 ECO revision
 ``ref_last``, ``ref_data`` output
 budget
 ``ref_ready`` input budget           40%                           40%
-``m_axi_arready``, ``m_axi_rvalid``  ,  45%                        55%
+``m_axi_arready``, ``m_axi_rvalid``  45%                           55%
 ``m_axi_rdata``, ``m_axi_rid``,
 ``m_axi_rresp``, ``m_axi_rlast``
 input budget
@@ -188,45 +190,35 @@ inputs, so a fabric without the slice needs the ECO revision.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-Both revisions' figures come from run r19. The base revision's are
-sign-off and the own checks on its final database. The ECO revision's are
-``make eco`` on that database, then sign-off of ``signoff/bgs_eco.toml``
-for the checks named below and the ECO's own checks (the share of
-changed cells comes from ``scripts/check_eco_share.sh``, the tree from
-``scripts/check_clock_tree.sh``). The bench, coverage, mutants, gatesim,
-rtl, crossings, power and IR checks were not run on the ECO revision.
+Both revisions' figures come from run r21: sign-off and the own checks on
+each revision's final database, from ``make signoff`` and, for the ECO
+revision, ``make eco-signoff`` in the same checkout.
 
 ============================================  ==========================  ==========================
-Figure                                        Base revision (r19)         ECO revision (r19)
+Figure                                        Base revision (r21)         ECO revision (r21)
 ============================================  ==========================  ==========================
-Setup slack, worst mode and corner            +0.501 ns                   +0.049 ns
-Hold slack, worst mode and corner             +0.096 ns                   +0.095 ns
-``clk`` insertion delay, max at ss            4.320 ns                    4.320 ns
-``clk`` skew at ss                            0.737 ns                    0.737 ns
-Router violations                             9 spacing (sign-off)        the same 9
-Antenna nets                                  3                           the same 3
-Pins over the slew limit at ss                90                          103
-Standard cells added, resized or moved                                    50 of 77,965 (0.064%)
-Nets routed again                                                         74
+Sign-off verdict                              PASS (``bgs``)              PASS (``bgs_eco``)
+Setup slack, worst mode and corner            +0.361 ns                   +0.177 ns
+Hold slack, worst mode and corner             +0.027 ns                   +0.027 ns
+``clk`` insertion delay, max at ss            4.105 ns                    4.105 ns
+``clk`` skew at ss                            0.653 ns                    0.653 ns
+Router and DRC violations                     0                           0
+Pins over the slew or load limit              0                           0
+Power at ss, workload activity                139.6 mW                    139.6 mW
+Static IR drop, VDD                           17.5 mV (1.096%)            17.5 mV (1.096%)
+Standard cells added, resized or moved                                    49 of 83,918 (0.058%)
+Nets routed again                                                         77
 ============================================  ==========================  ==========================
 
-On the ECO revision, sign-off's ``sdc``, ``slack``, ``clocks``, ``lvs``,
-``equiv``, ``structure``, ``constrained``, ``exceptions``, ``corners``,
-``placement``, ``parasitics``, ``grid`` and ``macros`` pass, and ``sdc``
-reads the budgets of the revision table (6.41 ns on the reference outputs,
-5.13 ns on ``ref_ready``, 7.05 ns on the AXI read inputs). ``routing``,
-``drc`` and ``antenna`` fail only on what the base revision already
-misses. ``electrical`` fails on the base revision's pins and on 13 more
-(worst 1.690 ns against 1.5 ns): the diodes of one moved reference net,
-which now runs from its old route to the new pin. ``frozen`` fails on one
-buffer on the AXI read path (``u_axi/u_read/u_ar_slice/place10374``) that
-the repair resized and legalization moved by 16 um. Left at its size,
-that path misses setup by 0.022 ns at 55%. The specification allows the
-move, but the ``[frozen]`` table keeps every base cell in place.
+On the ECO revision, sign-off's ``sdc`` check reads the budgets of the
+revision table, and ``frozen`` finds no change to the clock tree, the
+logic, the ports, the outline, the pins other than ``ref_*``, the place of
+any cell, or met5 and its vias. The 49 changed cells are the 36 buffers
+under the new pins, 11 antenna diodes on their new wires and two cells on
+the AXI read path that the repair sized up in place.
 
 Balance the leaves of the pre-analysis engine and the reference store
-against the ``clk`` insertion delay of the revision that you use. Both
-figures miss the specification's 3.5 ns. The ECO does not touch the tree,
-so on r19's database its tree is r19's. The ECO adds antenna diodes on
-its new wires and resizes one cell, so its power and IR drop are expected
-to equal the base revision's, but they were not measured.
+against the ``clk`` insertion delay of the revision that you use, 3.75 ns
+on average and 4.105 ns at most at ss (sign-off's mean arrival at the port
+registers is 3.742 ns). Both miss the specification's 3.5 ns. The ECO does
+not touch the tree, so both revisions have the same one.

@@ -737,6 +737,10 @@ up, the new cells are legalized with every other cell locked, and the
 changed nets are routed again and get their own antenna rounds. This
 extraction read 1.46 ns on r20's net where sign-off read 1.552 ns, which
 the 80% share covers. Clock nets are left alone and listed in the log.
+In run r21 the stage buffered the same two nets (1.45 and 1.20 ns) and
+that output, one antenna round followed, and sign-off read a worst slew of
+0.144 ns at ss and a worst SRAM output load of 16.5 fF, with setup and hold
+slack within 1 ps of r20's.
 
 Late change
 -----------

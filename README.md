@@ -8,98 +8,103 @@ current frame's background back into the panorama. It is one flat block in
 sky130hd at 78 MHz, with seven SRAM macros, an AXI4 master, a vector input,
 a reference output and an AHB-Lite register slave.
 
-![Layout](runs/r20_layout.png)
+![Layout](runs/r21_layout.png)
 
-The picture is run r20's GDS, drawn by `scripts/gds_picture.py`: the four
-turned tile banks in a row above the AXI strip on the south edge, the sums
-array and the vector store in the east column, and the logic between them.
+The picture is run r21's GDS of the base revision, drawn by
+`scripts/gds_picture.py`: the four turned tile banks in a row above the AXI
+strip on the south edge, the sums array and the vector store in the east
+column, and the logic between them.
 
-## Latest run: r20
+## Latest run: r21
 
-Run r20 (`runs/r20_closing_run.rst`, flow at 98b0439, sign-off at eef2f48)
-ends in SIGNOFF OPEN for `bgs`, not signed off: 27 checks pass, including
-`rtl`, `routing`, `drc`, `antenna`, `lvs`, `slack` (setup +0.362 ns at ss,
-hold +0.028 ns at ff), `clocks`, `ir`, `power` (139.6 mW) and `goals`.
-`electrical` stays open: 25 pins of one net into an SRAM input buffer slew
-1.552 ns against 1.5 ns at ss, and one sums-array output carries 34.1 fF
-against 27.6 fF. The own checks: `clk` insertion 4.106 ns against 3.5 ns
-(skew 0.653 ns, within 0.7 ns) and utilization 49.09% against 45% to 47%
-miss; latency, four-state reset and scan shift pass. Synthesis gives 61,818
-cells. The ECO revision was built on r20's database (0 router violations,
-74,042 untouched nets keep their wires) but its sign-off and own checks did
-not run, and no hand-off views were built from r20. Release 1.0 is not
-marked. The table below gives run r19's figures where r20 has none of its
-own.
+Run r21 (`runs/r21_closing_run.rst`) is `make signoff` in a clean checkout
+at d01a25f on 8 threads. The base revision ends in **SIGNOFF PASS** for
+`bgs`: all 28 checks that apply pass, with setup +0.361 ns at ss and hold
++0.027 ns at ff in both modes, no slew or load over its limit, DRC, LVS,
+antenna, `rtl` and `equiv` clean, and the throughput goal met. Two of the
+own checks miss their targets, the `clk` insertion delay (4.105 ns against
+3.5 ns) and the utilization (49.09% against 45% to 47%), so the block is
+signed off by the sign-off command but does not meet every target of the
+specification.
+
+The ECO revision (`bgs_eco`: the reference port on the north edge, output
+budget 50%, AXI read inputs 55%) ends in **SIGNOFF PASS** for `bgs_eco`:
+29 checks pass, among them `frozen` (clock tree, logic, ports, outline,
+pins but `ref_*`, the place of every cell, met5 and via4 unchanged),
+`equiv` against the frozen netlist and `gatesim`, with setup +0.177 ns and
+hold +0.027 ns. Its build in the run stopped in the flow's last steps,
+which `make -j` ran side by side; after 3bb512b changed only that, `make
+eco-signoff` rebuilt it in the same checkout (the record gives the
+details). Its own checks pass except the same clock tree and outline
+misses, which it shares with the base revision. The hand-off views of
+both revisions build with `make handoff` and `make eco-handoff`.
+
+Release 1.0 is not marked, and the release is not signed off: the two own
+checks above miss, and `signoff run --release` was not run.
 
 ## Targets and results
 
-Figures come from run r19 unless the row names another run; the runs and
-their commits are in `runs/runs.rst`, and r19's record is
-`runs/r19_closing_run.rst`. r19 ran `make signoff` in a clean checkout on 8
-threads: synthesis to the clock tree at ab72985, global routing onward at
-11fe476, which changes only the global-routing hooks (the record says why).
+Figures come from run r21 (base revision) unless the row names another
+run. The runs and their commits are in `runs/runs.rst`.
 
-| Target (the specification's) | Limit | Measured | Run, commit |
+| Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner | r19 |
-| Hold, every corner | 50 ps uncertainty | met (sign-off `slack`) | r19 |
-| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`) | bench, r19 |
+| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner, setup +0.361 ns | r21 |
+| Hold, every corner | 50 ps uncertainty | met, +0.027 ns at ff (sign-off `slack`) | r21 |
+| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`, r19) | r21, r19 |
 | Frame pace at the reference store's rate | both passes within a 30 frames/s frame time | met at 1920 x 1088 (`make pace-1080p`); missed by 1.5% on the 768 x 128 workload frames (`make pace-workload`) | bench, r19 |
-| Cell count | about 37,000 planned, 111,000 ceiling | 55,921 after synthesis (sign-off `size` passes) | r19 |
-| Outline | 1.5:1, 46% utilization, die at most 6,070,000 um2 | die 3,011.16 x 2,015.52 um (6,069,053 um2); 48.39% of the core (missed, `scripts/check_outline.sh`) | r19 |
-| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r19 |
-| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 4.320 ns and 0.737 ns (both missed) on the final database (`scripts/check_clock_tree.sh`); `hclk` 2.502 ns, 0.332 ns | r19 |
-| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | met (sign-off `clocks`) | r19 |
-| Routing on met1 to met4 | no overflow, no violation | global route without overflow; sign-off finds 9 met4 spacing violations at the bottom edge of `u_solver/u_sums_hi` (missed), none at the tile banks | r19 |
-| LVS, DRC | clean | LVS passes; 5 m4.2 markers at the same pins (missed) | r19 |
-| Antenna ratio | kit's rules | 3 nets over on SRAM inputs (missed) | r19 |
-| Slew, capacitance | Liberty's and the SDC's limits | 90 diode pins slew 2.03 ns against 1.5 ns, 3 pins over their load (missed) | r19 |
-| Static IR drop per rail | 2% | 1.09% (17.4 mV), met (sign-off `ir`) | r19 |
-| Power at ss, workload activity | | 137.2 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r19 |
-| RTL against the final netlist | proved or matched | `rtl` fails: 68 registers of the span mapper and the cache unmatched, 128 sums-array inputs differ; `equiv` (synthesis against the final netlist) and `gatesim` pass | r19 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | met | r19 |
-| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r19 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 23 checks pass; `rtl`, `routing`, `antenna`, `drc` and `electrical` fail; figures recorded in `runs/signoff.csv` | r19 |
+| Cell count | about 37,000 planned, 111,000 ceiling | 61,818 after synthesis (sign-off `size` passes) | r21 |
+| Outline | 1.5:1, 46% utilization, die at most 6,070,000 um2 | die 3,011.16 x 2,015.52 um (6,069,053 um2, goal met); 49.09% of the core (missed, `scripts/check_outline.sh`) | r21 |
+| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r21 |
+| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 4.105 ns (missed) and 0.653 ns on the final database (`scripts/check_clock_tree.sh`); `hclk` 2.425 ns, 0.265 ns | r21 |
+| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 129 ps, 0.225 ns (sign-off `clocks`) | r21 |
+| Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r21 |
+| LVS, DRC | clean | clean | r21 |
+| Antenna ratio | kit's rules | met | r21 |
+| Slew, capacitance | Liberty's and the SDC's limits | met: worst slew 0.144 ns at ss, worst SRAM output load 16.5 fF against 27.56 fF | r21 |
+| Static IR drop per rail | 2% | 1.096% (17.5 mV), met (sign-off `ir`) | r21 |
+| Power at ss, workload activity | | 139.6 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r21 |
+| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`) | r21 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.67% of lines, 99.43% of branches; 27 of 30 and 15 of 20 | r21 |
+| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r21 |
+| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv`; ECO revision below | r21 |
+
+ECO revision, run r21 (`make eco-signoff` at 3bb512b on r21's base database):
+
+| Target | Limit | Measured |
+|---|---|---|
+| Sign-off of `bgs_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded in `runs/signoff.csv` |
+| Setup, hold under the late budgets | met | +0.177 ns at ss, +0.027 ns at ff |
+| Standard cells added, resized or moved | at most 3% | 49 of 83,918 (0.058%): 36 port buffers and 11 diodes added, 2 cells resized in place, none moved (`scripts/check_eco_share.sh`) |
+| `ref_*` pins | north edge, north-west region | met (`scripts/check_eco_pins.sh`) |
+| Port registers' clock leaves and scan positions | unchanged | met, no register moved (`scripts/check_eco_flops.sh`) |
+| Clock tree on the ECO database | 3.5 ns, 0.7 ns | 4.105 ns (missed, the base revision's tree) and 0.653 ns |
 
 ## Status
 
-The design is not signed off, and release 1.0 is not marked: run r19 ends
-in SIGNOFF FAIL, and so does the ECO revision on r19's database.
-Against r17, r19 meets setup and hold at every corner in both modes, the
-clock-pin slew and port register skew (`clocks`), LVS, and the throughput
-goal, and the router leaves no violation at the tile banks. Every miss
-below has a row in `signoff/pending` with its figure and cause.
+The base revision is signed off (run r21). What stays open, each with its
+row in `signoff/pending` (figure, cause and attempts):
 
-- `rtl`: 68 registers of the span mapper and the cache are not paired with
-  the RTL, and 128 sums-array inputs differ. These registers sit behind
-  clock gates whose enables gained `| ~rst_n` with the new fill path;
-  synthesis turned some of them into flip-flops with a synchronous reset.
-  `equiv` and `gatesim` pass.
-- `routing` and `drc`: 9 met4 spacing violations (5 DRC markers) at the
-  met4 pins on the bottom edge of `u_solver/u_sums_hi`, the same jog along
-  a macro edge that the tile banks' blockages now prevent.
-- `antenna` and `electrical`: three diode rounds after routing left 3 nets
-  over the ratio on SRAM inputs and 9,763 diodes, whose pins slew up to
-  2.03 ns against 1.5 ns at ss (90 pins).
-- Clock tree: 4.320 ns of insertion against 3.5 ns and 0.737 ns of skew
-  against 0.7 ns. Three trunks missed 3.5 ns in trials r18.
-- Outline: 48.39% utilization against 45% to 47%, because the die is held
-  to the die-area goal, which came from r17's area before the stream buffer
-  added about 95,000 um2 of cells.
+- Clock tree: 4.105 ns of `clk` insertion against 3.5 ns (skew 0.653 ns
+  meets 0.7 ns). Three trunks missed 3.5 ns in trials r18. The farthest
+  clock gates lie 3.2 mm from the `clk` pin round the SRAMs, and the trunk
+  alone takes 3.49 ns.
+- Outline: 49.09% utilization against 45% to 47%, because the die is held
+  to the die-area goal of the locked limits, which came from r17's area
+  before the stream buffer (about 95,000 um2) and the synthesis without
+  Yosys's ABC pass were added. The goal and the 46% target cannot both hold
+  at this RTL.
 - Frame pace on the 768 x 128 workload frames: 1.5% over the scaled frame
   time (met at 1920 x 1088).
+- Eight mutants survive the bench. `doc/testbench.rst` gives, for each,
+  why no port shows it (six of them) or that no run moved a port (93 and
+  110), from port traces over 17 runs.
 
-The ECO revision (`bgs_eco`: the reference port on the north edge, output
-budget 50%, AXI read inputs 55%) has its scripts, constraints, sign-off
-configuration and own checks in `eco/`, `signoff/bgs_eco.toml` and
-`scripts/check_eco_*`. On r19's database its routing leaves no router
-violation and every untouched net keeps its wires, and sign-off passes
-`slack` (+0.049 ns), `sdc`, `clocks`, `lvs` and `equiv`. It fails on the
-base revision's routing, drc and antenna misses, on 13 more slew pins of
-one moved reference net, and on `frozen`, because the repair moved one
-resized buffer on the AXI read path. `doc/integration.rst` gives both
-revisions' figures and says which revision fits which top level. `make
-signoff` builds it after the base revision.
+The ECO revision is signed off too (`bgs_eco`, run r21), with the same two
+own-check misses. Its build needed a second `make eco-signoff` after the
+fix of 3bb512b, so the two revisions were not built by one `make signoff`
+alone. `doc/integration.rst` gives both revisions' figures and says which
+revision fits which top level.
 
 ## Building and testing
 
@@ -122,10 +127,10 @@ catch.
 | `make ci` | The test command above (about 25 minutes on 8 cores) |
 | `make place` | Synthesis, floorplan, grid, scan and placement into `build/flow` |
 | `make final` | The flow through routing, fill and GDS |
-| `make signoff` | `make final`, every sign-off check, then the own checks |
+| `make signoff` | `make final`, sign-off and the own checks of the base revision, then the ECO revision's build, sign-off and own checks |
 | `make own-checks` | The own checks on the final database, each with its fault |
 | `make eco` | The ECO revision on the base revision's final database (`FLOW_VARIANT=eco`) |
-| `make handoff` | the base revision's GDS, LEF, netlist, SDC, SPEF and Liberty at ss, tt and ff into `build/handoff`, each read back (`scripts/handoff.sh`); `make eco-handoff` builds the ECO revision's into `build/handoff_eco` |
+| `make handoff` | The base revision's routed database, GDS, LEF, netlist, SDC, SPEF and Liberty at ss, tt and ff into `build/handoff`, each read back (`scripts/handoff.sh`); `make eco-handoff` writes the ECO revision's, with the ECO's scripts, into `build/handoff_eco` from the database that `make eco` built |
 | `make rate-1080p`, `make pace-1080p`, `make pace-workload` | Bench runs outside CI: the rate at 1920 x 1088 and the frame pace at the reference store's rate |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model-check` | Runs the reference model's self-checks |
