@@ -141,9 +141,12 @@ pace-workload: $(BENCH_1080P)/bgs_tb
 	$(BENCH_1080P)/bgs_tb +test=frame_pace +case=workload +period_ns=12.82 | tee $(BUILD)/pace_workload.log
 	grep -q "^BENCH PASS" $(BUILD)/pace_workload.log
 
-# Hand-off views of the base revision: GDS, LEF, netlist, SDC, SPEF, and
-# Liberty a corner a session
+# Hand-off views of the base revision: database, GDS, LEF, netlist, SDC and
+# the flow's SPEF, and sign-off's SPEF and a Liberty for each corner, one
+# corner a session
 handoff: final
-	BGS_VIEWS=$(BUILD)/views scripts/handoff.sh $(RESULTS) flow/bgs.sdc $(BUILD)/handoff
+	signoff run signoff/bgs.toml --only parasitics --out $(BUILD)/handoff_signoff -j $(CORES)
+	BGS_VIEWS=$(BUILD)/views scripts/handoff.sh $(RESULTS) flow/bgs.sdc $(BUILD)/handoff \
+	  $(BUILD)/handoff_signoff
 
 include eco/eco.mk

@@ -222,3 +222,46 @@ against the ``clk`` insertion delay of the revision that you use, 3.75 ns
 on average and 4.105 ns at most at ss (sign-off's mean arrival at the port
 registers is 3.742 ns). Both miss the specification's 3.5 ns. The ECO does
 not touch the tree, so both revisions have the same one.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the base revision's views into ``build/handoff``
+and ``make eco-handoff`` the ECO revision's into ``build/handoff_eco``
+(``scripts/handoff.sh``). They are built from the final databases and are
+never committed.
+
+==============================  =====================================================
+File                            Content
+==============================  =====================================================
+``bgs.odb``                     The routed database, as signed off
+``bgs.gds``                     The layout, as signed off
+``bgs.lef``                     Abstract: pins, and obstructions on li1 to met5
+``bgs.v``                       Netlist, without taps, fill and decap cells
+``bgs.sdc``                     The revision's constraints as the timer read them
+``bgs.spef``                    The flow's extraction (nominal RC), whose net names
+                                match ``bgs.odb`` and ``bgs.v``
+``bgs_CORNER.spef``             Sign-off's extraction at each corner (ss with the
+                                maximum, tt with the nominal and ff with the minimum
+                                RC rules); ``DIVIDER |``, names as in sign-off's copy
+                                of the database, in which a ``/`` inside a net name
+                                stands unescaped
+``bgs_CORNER.lib``              Timing model at ss_100C_1v60, tt_025C_1v80 and
+                                ff_n40C_1v95, each written in a session of its own
+                                from that corner's sign-off SPEF, with no driving
+                                cell on the inputs
+``eco/``                        ECO revision only: the ECO's scripts and constraints
+==============================  =====================================================
+
+Each timing model is written with only its own corner loaded, because
+with several corners loaded the fast model takes the slow clock-to-output
+and hides hold misses at the chip level. The SDC's ``set_driving_cell``
+is left out of the model sessions, because the model would otherwise count
+the ``buf_4`` into every input arc and clock tree path; the chip's own
+drivers then time the ports. ``scripts/handoff.sh`` reads the LEF and every
+model back and fails if a timed port has no arc, a clock pin has no tree
+path, or a SPEF net is not found in the database.
+
+The SRAM macros have only a typical Liberty view, so every model's paths
+through an SRAM use the typical SRAM delays at all three corners: figures
+that rest on them are estimates.

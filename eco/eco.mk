@@ -75,6 +75,8 @@ check-eco-clock-tree:
 # Hand-off views of the ECO revision, beside the base revision's, from the
 # ECO's database as built (make eco rebuilds it)
 eco-handoff:
-	BGS_VIEWS=$(BUILD)/views scripts/handoff.sh $(ECO_RESULTS) eco/bgs_eco.sdc $(BUILD)/handoff_eco
+	signoff run signoff/bgs_eco.toml --only parasitics --out $(BUILD)/handoff_eco_signoff -j $(CORES)
+	BGS_VIEWS=$(BUILD)/views scripts/handoff.sh $(ECO_RESULTS) eco/bgs_eco.sdc $(BUILD)/handoff_eco \
+	  $(BUILD)/handoff_eco_signoff
 	mkdir -p $(BUILD)/handoff_eco/eco
 	cp eco/eco.tcl eco/eco_route.tcl eco/drop_nets.awk eco/bgs_eco.sdc eco/eco.mk $(BUILD)/handoff_eco/eco/

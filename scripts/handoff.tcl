@@ -1,8 +1,9 @@
 # Hand-off views of bgs
 
-# One session writes one corner's Liberty, because with several corners
-# loaded the fast view takes the slow clock-to-output and hides hold misses at
-# the chip level. BGS_CORNER empty writes the LEF, netlist and SDC instead.
+# One session writes one corner's Liberty, from that corner's SPEF
+# (BGS_SPEF), because with several corners loaded the fast view takes the
+# slow clock-to-output and hides hold misses at the chip level. BGS_CORNER
+# empty writes the LEF, netlist and SDC instead.
 set corner $::env(BGS_CORNER)
 set out $::env(BGS_HANDOFF)
 set sdc [expr {[info exists ::env(BGS_SDC)] ? $::env(BGS_SDC) : "flow/bgs.sdc"}]
@@ -34,7 +35,10 @@ if {$corner ne ""} {
   proc set_driving_cell {args} {}
 }
 read_sdc $sdc
-read_spef $::env(BGS_SPEF)
+if {$corner ne ""} {
+  source scripts/read_spef.tcl
+  bgs_read_spef $::env(BGS_SPEF)
+}
 set_propagated_clock [all_clocks]
 
 # Write the abstract, netlist and constraints

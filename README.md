@@ -130,7 +130,7 @@ catch.
 | `make signoff` | `make final`, sign-off and the own checks of the base revision, then the ECO revision's build, sign-off and own checks |
 | `make own-checks` | The own checks on the final database, each with its fault |
 | `make eco` | The ECO revision on the base revision's final database (`FLOW_VARIANT=eco`) |
-| `make handoff` | The base revision's routed database, GDS, LEF, netlist, SDC, SPEF and Liberty at ss, tt and ff into `build/handoff`, each read back (`scripts/handoff.sh`); `make eco-handoff` writes the ECO revision's, with the ECO's scripts, into `build/handoff_eco` from the database that `make eco` built |
+| `make handoff` | The base revision's routed database, GDS, LEF, netlist, SDC and the flow's SPEF, and for ss, tt and ff sign-off's SPEF (`signoff run --only parasitics`) and a Liberty model written from it, into `build/handoff`, each read back (`scripts/handoff.sh`; list in "Integration of bgs", section Hand-off views); `make eco-handoff` writes the ECO revision's, with the ECO's scripts, into `build/handoff_eco` from the database that `make eco` built |
 | `make rate-1080p`, `make pace-1080p`, `make pace-workload` | Bench runs outside CI: the rate at 1920 x 1088 and the frame pace at the reference store's rate |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make model-check` | Runs the reference model's self-checks |
