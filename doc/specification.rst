@@ -789,7 +789,16 @@ these steps:
    eco`` runs ``signoff run signoff/bgs.toml --only parasitics`` first).
    They stand for every net except those whose pins moved, which are
    estimated from placement (``eco/drop_nets.awk`` drops them from the
-   SPEF).
+   SPEF). A known gap: sign-off's SPEF names match sign-off's copy of the
+   database, not the flow's, which escapes a ``/`` inside a net name. Read
+   against the flow's database, the 157 nets of the lanes' compress
+   functions, whose Yosys names hold the checkout's path, are not found
+   (STA-1650 in ``build/eco/eco.log``, run r21) and have no wire
+   parasitics in the ECO's own timing. None of them lies on a path from an
+   AXI read input or ``ref_ready``, or to a ``ref_*`` output (OpenSTA,
+   each net's driver pin, on run r21's base database with
+   ``eco/bgs_eco.sdc``), and sign-off extracts and times the ECO revision on
+   its own, so the verdict does not rest on this timing.
 #. ``repair_timing`` (0.2 ns setup margin, no buffer removal, no cloning,
    none of the platform's unused cells) works on the new budgets.
    Registers, clock nets and clock cells are marked dont_touch, so the
