@@ -21,9 +21,9 @@ shift       Both      20 MHz             Scan shift on ``clk`` and ``hclk``
 ==========  ========  =================  =====================================
 
 The specification allows 3.5 ns of ``clk`` insertion delay inside the block
-and 0.7 ns of skew at the slow corner. Run r21's final database has
-3.753 ns on average (4.105 ns at most) and 0.653 ns of skew, so the delay
-is missed and the skew met, and sign-off reads a mean arrival of 3.742 ns
+and 0.7 ns of skew at the slow corner. Run r22's final database has
+3.752 ns on average (4.106 ns at most) and 0.654 ns of skew, so the delay
+is missed and the skew met, and sign-off reads a mean arrival of 3.741 ns
 at the port registers. The vector and reference
 streams are synchronous to the pre-analysis engine and the reference store,
 so you must balance their clock leaves with this insertion delay. The
@@ -95,7 +95,7 @@ so no chip wire can cross it.
 
 The block's static IR drop is held within 2% of 1.6 V, or 32 mV a rail,
 measured from these pins. The drop of the chip's grid up to the pins adds
-to it, so it must come out of the chip's own share. Sign-off of run r21
+to it, so it must come out of the chip's own share. Sign-off of run r22
 reads 139.6 mW at ss with the bench's workload activity (83.6 mW of it in
 the SRAMs, 8 mW each, an estimate from the specification), or 87 mA at
 1.6 V, and a drop of 17.5 mV (1.096%) on VDD and 17.1 mV on VSS.
@@ -190,18 +190,18 @@ inputs, so a fabric without the slice needs the ECO revision.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-Both revisions' figures come from run r21: sign-off and the own checks on
-each revision's final database, from ``make signoff`` and, for the ECO
-revision, ``make eco-signoff`` in the same checkout.
+Both revisions' figures come from run r22: sign-off and the own checks on
+each revision's final database, from one ``make signoff`` in a clean
+checkout.
 
 ============================================  ==========================  ==========================
-Figure                                        Base revision (r21)         ECO revision (r21)
+Figure                                        Base revision (r22)         ECO revision (r22)
 ============================================  ==========================  ==========================
 Sign-off verdict                              PASS (``bgs``)              PASS (``bgs_eco``)
-Setup slack, worst mode and corner            +0.361 ns                   +0.177 ns
-Hold slack, worst mode and corner             +0.027 ns                   +0.027 ns
-``clk`` insertion delay, max at ss            4.105 ns                    4.105 ns
-``clk`` skew at ss                            0.653 ns                    0.653 ns
+Setup slack, worst mode and corner            +0.362 ns                   +0.178 ns
+Hold slack, worst mode and corner             +0.028 ns                   +0.028 ns
+``clk`` insertion delay, max at ss            4.106 ns                    4.106 ns
+``clk`` skew at ss                            0.654 ns                    0.654 ns
 Router and DRC violations                     0                           0
 Pins over the slew or load limit              0                           0
 Power at ss, workload activity                139.6 mW                    139.6 mW
@@ -219,8 +219,8 @@ the AXI read path that the repair sized up in place.
 
 Balance the leaves of the pre-analysis engine and the reference store
 against the ``clk`` insertion delay of the revision that you use, 3.75 ns
-on average and 4.105 ns at most at ss (sign-off's mean arrival at the port
-registers is 3.742 ns). Both miss the specification's 3.5 ns. The ECO does
+on average and 4.106 ns at most at ss (sign-off's mean arrival at the port
+registers is 3.741 ns). Both miss the specification's 3.5 ns. The ECO does
 not touch the tree, so both revisions have the same one.
 
 Hand-off views

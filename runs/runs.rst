@@ -55,6 +55,10 @@ r20   98b0439  GDS from a clean checkout;   +0.362    0.00      +0.028    0     
                sign-off OPEN on electrical
 r21   d01a25f  GDS from a clean checkout;   +0.361    0.00      +0.027    0         0    2.52
                sign-off PASS, recorded
+r22   cbcafe1  Both revisions from one      +0.362    0.00      +0.028    0         0    2.52
+               make signoff; sign-off
+               PASS for bgs and bgs_eco,
+               recorded
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 
 The WNS of r02 and r03 is the flow's report after ``repair_design``, before
@@ -76,7 +80,8 @@ there), ``r10_outline_probe.rst``, ``r11_scan_order.rst``,
 ``r12_bank_tracks.rst``, ``r13_first_gds.rst``, ``r14_clean_run.rst``,
 ``r15_bank_tracks.rst``, ``r16_clean_rerun.rst``, ``r17_clock_padding.rst``,
 ``r17_bank_pin_trial.rst``, ``r18_trials.rst``, ``r19_closing_run.rst``,
-``r20_closing_run.rst``, ``r21_closing_run.rst``.
+``r20_closing_run.rst``, ``r21_closing_run.rst``,
+``r22_closing_run.rst``.
 r18's area is trial s2_nf's synthesis, and its overflow that of trunk T4's
 global route on r17's placement (the trials at a density of 0.55
 overflowed). r19's
