@@ -37,8 +37,14 @@ cts: views
 route: views
 	$(FLOW) route
 
+# The flow's GDS merge depends on a phony target and so runs at every make;
+# it runs here only when the final database is newer than the GDS
+GDS = $(RESULTS)/6_final.gds
+
 final: views
-	$(FLOW) finish
+	$(FLOW) $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc
+	if [ -f $(GDS) ] && [ $(GDS) -nt $(RESULTS)/6_final.def ]; then \
+	  echo "final: $(GDS) is up to date"; else $(FLOW) finish; fi
 
 # Global placement only, with the scan chains stitched
 $(RESULTS)/3_3_place_gp.odb: views

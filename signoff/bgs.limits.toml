@@ -84,9 +84,14 @@ load_ff = 10
 figure = "bench_msample_per_s"
 min = 187.0
 
-# Outline at RTL freeze: 46% utilization of the final cell and macro area
-# (929,335 + 1,804,117 um2 in run r17) gives a core of 2,985.5 x 1,990.3 um
-# at 1.5:1, and a die of 3,009.5 x 2,014.3 um with a 12 um margin
+# Outline: 46% utilization (cells, macros and taps over the core) of the
+# final area of run r22, after the fill-path change that the throughput goal
+# required: cells 1,065,930 um2 (sign-off's cell_area_um2), the 68,870 um2
+# more that r22's 49.09% counts, taken as taps and scaled with the core
+# outside the macros (1.65% of it), and macros 1,804,117 um2. That gives a core of
+# 3,099.3 x 2,066.2 um at 1.5:1, and a die of 3,123.3 x 2,090.2 um with a
+# 12 um margin. (At RTL freeze the same rule gave 6,070,000 um2 from run
+# r17's smaller area.)
 [[goal]]
 figure = "die_area_um2"
-max = 6070000
+max = 6530000
