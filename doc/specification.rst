@@ -311,25 +311,31 @@ Floorplan
 Size
 ~~~~
 
-The outline is fixed at RTL freeze from the area of the final database.
-Utilization is counted as sign-off counts it: standard cells, macros and
-tap cells over the core area, with fill and decap cells left out. Run r17
-ended with 929,335 um2 of standard cells and 1,804,117 um2 of macros, and
-46% of that area gives a core of 5.94 mm2, which is 2,985.5 x 1,990.3 um
-at 1.5:1. With a 12 um margin the die is 3,009.5 x 2,014.3 um, and the
-die-area goal of the limits (6,070,000 um2) rests on that figure.
+The outline is set from the area of the final database. Utilization is
+counted as sign-off counts it: standard cells, macros and tap cells over the
+core area, with fill and decap cells left out. Run r22 ended with
+1,065,930 um2 of standard cells and 1,804,117 um2 of macros, and its 49.09%
+counts 68,870 um2 more, which are taken as taps and grow with the core
+outside the macros (1.65% of it). 46% of that area gives a core of
+3,099.3 x 2,066.2 um at 1.5:1, and with a 12 um margin a die of
+3,123.3 x 2,090.2 um, on which the die-area goal of the limits
+(6,530,000 um2) rests.
 
-The fill path's change after that run added 2,708 flip-flops (the
-panorama stream buffer), about 72,000 um2 of cells at synthesis, which
-would put the final database near 47.3% in that outline. The margin
-between core and die is therefore cut to 8.28 um (18 sites) at the sides
-and 8.16 um (3 rows) at the top and bottom, which the pins and their
-routes need no more than, and the core takes the area that the die-area
-goal leaves. The flow sets the outline directly (``DIE_AREA`` and
-``CORE_AREA``). The core is 6,510 sites by 735 rows (2,994.60 x
-1,999.20 um, 1.498:1, 5.99 mm2), and its lower left corner lies on both
-the site and the row grid. The die is 3,011.16 x 2,015.52 um, or
-6,069,053 um2, against the goal of 6,070,000.
+The margin between core and die is 8.28 um (18 sites) at the sides and
+8.16 um (3 rows) at the top and bottom, which the pins and their routes
+need no more than. The flow sets the outline directly (``DIE_AREA`` and
+``CORE_AREA``). The core is 6,741 sites by 760 rows (3,100.86 x
+2,067.20 um, 1.500:1, 6.41 mm2), and its lower left corner lies on both
+the site and the row grid. The die is 3,117.42 x 2,083.52 um, or
+6,495,207 um2, against the goal of 6,530,000.
+
+Up to run r22 the core was 6,510 sites by 735 rows (5.99 mm2), held to an
+earlier die-area goal of 6,070,000 um2. That goal came from run r17's
+area, before the fill path's stream buffer (about 72,000 um2 of cells at
+synthesis) was added, and r22 ended at 49.09%. With the larger core every
+macro, channel, pin range and trunk course moves with the outline, because
+``flow/macros.tcl``, ``flow/pins.tcl`` and ``flow/clock_trunk.tcl`` derive
+them from the core and the macros.
 
 ``scripts/check_outline.sh`` holds the final database
 to 45% to 47%. ``scripts/check_floorplan.sh`` runs in CI on the globally
@@ -342,11 +348,10 @@ Macro placement
 
 The four tile banks stand in a row above a 130 um AXI strip along the south
 edge. They are turned by 90 degrees, because the row then needs
-4 x 416.54 + 5 x 60 = 1,966 um of the 3,034 um core width. Upright, it would
-need 4 x 683.1 + 5 x 60 = 3,032 um and leave no room for the east column.
-In the core of about 2,985 x 1,990 um expected at 46% utilization, an
-upright row would fit only with 50 um channels and with the east column
-moved above it (130 + 416.54 + 60 + 1,361.5 = 1,968 um of height). Every
+4 x 416.54 + 5 x 60 = 1,966 um of the 3,101 um core width. Upright, it would
+need 4 x 683.1 + 5 x 60 = 3,032 um and leave no room for the east column,
+which would then have to stand above the row
+(130 + 416.54 + 60 + 1,361.5 = 1,968 um of the 2,067 um core height). Every
 wire between the AXI strip and the logic would then have to pass through
 the five channels, because the macros block met1 to met4.
 The banks alternate MXR90 and R90, so that each 60 um channel carries one
@@ -425,7 +430,9 @@ wires that cross it. The north-west 400 x 300 um of the core is limited to
 half density, to leave room for the reference port ECO's buffers.
 ``flow/macros.tcl`` finds each macro by its master and instance name.
 
-Since the outline of run r19 the macros are placed as follows.
+On the outline of 6,741 sites by 760 rows the macros are placed as
+follows. The bank row keeps its place at the south-west corner, and the
+east column moves with the north-east corner.
 
 =============================  ======  ====================  =====================
 Instance                       Orient  Lower left (um)       Upper right (um)
@@ -434,14 +441,14 @@ Instance                       Orient  Lower left (um)       Upper right (um)
 ``u_cache/u_bank1``            R90     544.98, 138.87        961.52, 821.97
 ``u_cache/u_bank2``            MXR90   1,021.54, 138.87      1,438.08, 821.97
 ``u_cache/u_bank3``            R90     1,498.10, 138.87      1,914.64, 821.97
-``u_solver/u_sums_lo``         R0      2,423.28, 1,580.32    2,903.06, 1,977.82
-``u_solver/u_sums_hi``         R0      2,423.28, 1,123.36    2,903.06, 1,520.86
-``u_intake/u_vector_store``    R0      2,219.96, 644.64      2,903.06, 1,061.18
+``u_solver/u_sums_lo``         R0      2,529.54, 1,648.32    3,009.32, 2,045.82
+``u_solver/u_sums_hi``         R0      2,529.54, 1,191.36    3,009.32, 1,588.86
+``u_intake/u_vector_store``    R0      2,326.22, 712.64      3,009.32, 1,129.18
 =============================  ======  ====================  =====================
 
-This leaves 245 um of core between the east end of the bank row's last
+This leaves 352 um of core between the east end of the bank row's last
 channel and the vector store for the intake, the solver and the AXI
-queues.
+queues (245 um on the outline of run r22).
 
 ::
 
@@ -455,31 +462,36 @@ queues.
       | [bank0] [bank1] [bank2] [bank3]                                 |
       |  strip: fill and write buses          AXI read, write, queues   |
       +-----------------------------------------------------------------+
-       south:                         clk, rst_n | R | W, AR, AW, B
+       south:                clk      rst_n      | R | W, AR, AW, B
 
 Pins
 ~~~~
 
 ``flow/pins.tcl`` places each group in a range of its edge, given as a
 fraction of the edge length. Horizontal pins are on met3 and vertical pins
-on met2, at least 1 um apart.
+on met2, at least 1 um apart. Once the macros stand, ``flow/macros.tcl``
+moves ``clk`` under the channel between banks 2 and 3, where the clock
+spine starts, and the vector pins into the channel between the vector
+store and ``u_sums_hi``, two met3 tracks apart. The positions are those of
+the outline of 6,741 sites by 760 rows.
 
 ======  ================================  =============  =====================
 Edge    Pins                              Range          Position (um)
 ======  ================================  =============  =====================
-South   ``clk``, ``rst_n``                57% to 60%     1,743 to 1,835
-South   ``m_axi_r*``                      66% to 80%     2,018 to 2,446
-South   ``m_axi_w*``, ``m_axi_ar*``,      80% to 98%     2,446 to 2,996
+South   ``clk``                           channel        1,468
+South   ``rst_n``                         57% to 60%     1,777 to 1,870
+South   ``m_axi_r*``                      66% to 80%     2,057 to 2,494
+South   ``m_axi_w*``, ``m_axi_ar*``,      80% to 98%     2,494 to 3,055
         ``m_axi_aw*``, ``m_axi_b*``
-East    ``vec_*``                         56% to 64%     1,146 to 1,310
-West    ``ref_*``                         80% to 96%     1,637 to 1,965
-North   ``ahb_*``, ``irq``, ``hclk``,     35% to 70%     1,070 to 2,140
+East    ``vec_*``                         channel        1,137 to 1,184
+West    ``ref_*``                         80% to 96%     1,667 to 2,000
+North   ``ahb_*``, ``irq``, ``hclk``,     35% to 70%     1,091 to 2,182
         ``hresetn``
-North   ``scan_*``, ``test_mode``         72% to 85%     2,201 to 2,599
+North   ``scan_*``, ``test_mode``         72% to 85%     2,245 to 2,650
 ======  ================================  =============  =====================
 
-Note that the vector pins lie beside ``u_sums_hi``, just above the channel
-that is meant for their wires. Every AXI pin lies east of the tile banks
+Note that the vector pins lie level with the channel that is meant for
+their wires. Every AXI pin lies east of the tile banks
 since run r09. The first floorplans had the R pins under the banks and the
 W pins under banks 0 and 1, which drew the write buffer into the strip
 below the row, where global routing overflowed (run r07).
@@ -524,8 +536,8 @@ VDD and of VSS connected at the floorplan.
 Static IR drop must stay within 2% of 1.6 V, which is 32 mV a rail. The
 current is about 72 mA, from an estimated 60 mW of logic and 8 mW in each
 of the seven SRAMs. With met5 at 0.0285 ohm a square, a strap w um wide
-across the 3,034 um core, fed at both ends and loaded evenly with a current
-I, drops 0.0285 x 3,034 / (8 w) x I in the middle. Each net has about 37
+across the 3,101 um core, fed at both ends and loaded evenly with a current
+I, drops 0.0285 x 3,101 / (8 w) x I in the middle. Each net has about 37
 core met5 straps, of which about 13 stop at the bank row. If the 24
 full-width straps of a net carried the whole 72 mA, each 4 um wide, the
 middle would drop about 8 mV. That leaves the rest of the budget for met4,

@@ -48,11 +48,11 @@ export ADDER_MAP_FILE =
 # The solver microprogram ROM (351 x 28) is mapped to logic
 export SYNTH_MEMORY_MAX_BITS = 16384
 
-# Floorplan: the outline at RTL freeze, 46% utilization of the final area
-# at 1.5:1 (doc/specification.rst, "Size"). The core is a whole number of
-# sites and rows, and its corner lies on both grids.
-export DIE_AREA = 0 0 3011.16 2015.52
-export CORE_AREA = 8.28 8.16 3002.88 2007.36
+# Floorplan: 46% utilization of run r22's final area at 1.5:1
+# ("Specification of bgs", section "Size"). The core is a whole number of sites and
+# rows, and its corner lies on both grids.
+export DIE_AREA = 0 0 3117.42 2083.52
+export CORE_AREA = 8.28 8.16 3109.14 2075.36
 export MACRO_PLACEMENT_TCL = $(BGS_FLOW)/macros.tcl
 export FOOTPRINT_TCL = $(BGS_FLOW)/pins.tcl
 export PDN_TCL = $(BGS_FLOW)/pdn.tcl
