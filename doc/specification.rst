@@ -128,7 +128,7 @@ hierarchical netlist. The counts include the 4,316 buffers that ABC adds
 for fanout, which the floorplan removes with the cells whose outputs no
 unit reads. Trial s2_nf, before the change of the fill path, gave 51,914,
 and run r19 55,921, where the AXI unit's panorama stream buffer of 32 beats
-took the difference. Run r20 skips Yosys's own ABC pass (see "Cell types"
+took the difference. Since run r20 the flow skips Yosys's own ABC pass (see "Cell types"
 below), which adds 5,897 cells, most of them in the mapper, for 1.3% more
 cell area. The block is 1.7 times the first estimate and below the
 specification's ceiling of 74,000 x 1.5 = 111,000 cells. The mapper, the
@@ -189,15 +189,44 @@ of the AXI unit, for example, selects its output beat with 2,450 NAND and
 NOR cells and 521 inverters under the area script, and with 384 MUX4 and
 MUX2 cells under the default one.
 
-The ABC pass inside Yosys's own script is skipped again since run r20
-(SYNTH_ARGS = -noabc), with the default mapping script kept. After that
-pass, Yosys found registers of the solver's multiply-add unit whose next
-state equals their reset value and replaced them by constants. That holds
-only from reset, so sign-off's ``rtl`` check, which compares the netlist
-with the RTL from matching start states, found the sums arrays' inputs
-different (r19, and on r19's synthesized netlist alone). Without the pass
-the check passes on a trial synthesis of the same RTL, at 61,825 cells
-against 55,866.
+Yosys's own ABC pass is skipped (SYNTH_ARGS = -noabc) since run r20,
+because of run r19's finding, where
+sign-off's ``rtl`` check found the data inputs of both sums arrays
+different from the RTL. The cause was a register of the solver's
+arithmetic unit that only repeated another. The flag ``fixed_result``
+(``u_solver.u_fpu``) was loaded together with ``result_kind`` and always
+equalled ``result_kind == RES_FIXED``. Yosys recodes ``result_kind`` as a
+one-hot state machine, and after the ABC pass it merged the state bit of
+``RES_FIXED`` with ``fixed_result``. The ``rtl`` check compares from
+matching start states, which include states in which the two registers
+disagree, so it found the unit's result and the words written to the sums
+arrays different. Yosys replaced no register by a constant there. The flag
+is now decoded from ``result_kind``.
+
+The table gives the trial syntheses. Cells leave out the seven SRAMs, and
+the cell area is that of the standard cells in Yosys's report. Trial s4_abc
+used the RTL of run r22 and s5_abc the corrected RTL, both with the pass
+and with the synthesis-stage netlist standing in for the final one.
+
+=======================  ======  ===============  =================================
+Synthesis                Cells   Cell area (um2)  Sign-off ``rtl`` check
+=======================  ======  ===============  =================================
+r22, without the pass    61,818  718,938          passes on the final netlist
+s4_abc                   55,859  687,035          fails: 64 sums-array data inputs
+                                                  proved different
+s5_abc                   55,840  687,356          ends in an error (see below)
+=======================  ======  ===============  =================================
+
+On s5_abc, ``equiv`` passes between the synthesized netlist and the
+globally placed one, with the scan chains stitched. The ``rtl`` check on
+both of those netlists ends with the error "nothing behind [[retimed]]
+changed in the random cycles" for the span mapper's ``grp_x``, ``grp_y``
+and ``grp_inside``, where s4_abc had proved the sums arrays' inputs
+different. A synthesis of the same RTL without the pass gives the same
+error on its synthesized netlist, so the error does not come from the pass.
+The pass stays off until the ``rtl`` check passes on a final netlist
+synthesized with it. The closing runs since the correction use the
+corrected RTL without the pass.
 
 Full-adder cells stay out of the mapping. With the kit's full and half
 adders (trial s3_stock, 51,381 cells), the floating-point accumulator of
@@ -804,7 +833,7 @@ these steps:
    SPEF). A known gap: sign-off's SPEF names match sign-off's copy of the
    database, not the flow's, which escapes a ``/`` inside a net name. Read
    against the flow's database, the 157 nets of the lanes' compress
-   functions, whose Yosys names hold the checkout's path, are not found
+   functions, whose Yosys names hold the source file's path (``rtl/bgs_lane.v``), are not found
    (STA-1650 in ``build/eco/eco.log``, run r21) and have no wire
    parasitics in the ECO's own timing. None of them lies on a path from an
    AXI read input or ``ref_ready``, or to a ``ref_*`` output (OpenSTA,

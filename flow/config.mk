@@ -8,7 +8,13 @@ BGS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BGS_VIEWS ?= $(BGS_ROOT)/build/views
 PDK_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
-export VERILOG_FILES = $(sort $(wildcard $(BGS_ROOT)/rtl/*.v))
+# Name the sources from the project root, where make runs the flow. Yosys
+# writes these paths into src attributes and function net names, and an
+# absolute path would make the netlist differ between checkouts.
+export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
+ifeq ($(VERILOG_FILES),)
+  $(error no rtl/*.v here: run the flow from the project root)
+endif
 export SDC_FILE = $(BGS_ROOT)/flow/bgs.sdc
 export BGS_SDC = $(BGS_ROOT)/flow/bgs.sdc
 export BGS_FLOW = $(BGS_ROOT)/flow
@@ -34,11 +40,12 @@ export SYNTH_HIERARCHICAL = 1
 # from NAND2 cells and inverters, which took 1.5 times the cells.
 export ABC_AREA = 0
 
-# Skip Yosys's own ABC pass before mapping. After it, Yosys found registers
-# of the solver's multiply-add unit that keep their reset value and replaced
-# them by constants, which holds only from reset, so sign-off's rtl check
-# found the sums arrays' inputs different from the RTL (run r19). Without it
-# synthesis gives about 6,000 more cells and the check passes.
+# Skip Yosys's own ABC pass before mapping. With it, run r19's netlist failed
+# sign-off's rtl check on the sums arrays' inputs, because the pass merged a
+# duplicate register of the solver's arithmetic unit (fixed_result) into a
+# state bit. The RTL no longer has that register, but the rtl check has not
+# yet passed on a final netlist with the pass, so it stays off (about 6,000
+# more cells).
 export SYNTH_ARGS = -noabc
 
 # Keep the kit's full adders out. Their ripple chains missed the clock by

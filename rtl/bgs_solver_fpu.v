@@ -46,7 +46,6 @@ module bgs_solver_fpu (
 
   reg  [3:0]  state;
   reg  [1:0]  result_kind;
-  reg         fixed_result;
   reg  [31:0] mag_a;
   reg  [31:0] mag_b;
   reg  [15:0] exp_a;
@@ -86,6 +85,7 @@ module bgs_solver_fpu (
   // Operation and operand classes
   wire is_fma = (op == OP_FMA) | (op == OP_FMS) | (op == OP_MUL);
   wire is_itof = (op == OP_ITOF) | (op == OP_ITOFI);
+  wire fixed_result = (result_kind == RES_FIXED);
   wire zero_a = (mag_a == 32'd0);
   wire zero_b = (mag_b == 32'd0);
   wire zero_c = (aux[63:32] == 32'd0);
@@ -182,7 +182,6 @@ module bgs_solver_fpu (
     if (!rst_n) begin
       state <= ST_IDLE;
       result_kind <= RES_WORD;
-      fixed_result <= 1'b0;
       acc <= 65'd0;
       aux <= 64'd0;
       exponent <= 18'd0;
@@ -209,7 +208,6 @@ module bgs_solver_fpu (
           end
           if (start) begin
             result_kind <= RES_FLOAT;
-            fixed_result <= 1'b0;
             count <= 7'd0;
             sticky <= 1'b0;
             overflow <= 1'b0;
@@ -250,7 +248,6 @@ module bgs_solver_fpu (
             end
             if (op == OP_FTOX) begin
               result_kind <= RES_FIXED;
-              fixed_result <= 1'b1;
               sign <= sign_a;
               wide <= format[6];
               distance <= exp_a_wide + {12'd0, format[5:0]};
