@@ -499,20 +499,25 @@ Pins
 ``flow/pins.tcl`` places each group in a range of its edge, given as a
 fraction of the edge length. Horizontal pins are on met3 and vertical pins
 on met2, at least 1 um apart. Once the macros stand, ``flow/macros.tcl``
-moves ``clk`` under the channel between banks 2 and 3, where the clock
-spine starts, and the vector pins into the channel between the vector
-store and ``u_sums_hi``, two met3 tracks apart. The positions are those of
-the outline of 6,741 sites by 760 rows.
+constrains ``clk`` to the channel between banks 2 and 3, where the clock
+spine starts, and the vector pins to the channel between the vector store
+and ``u_sums_hi``. The flow places every pin again after global placement
+under the stored constraints, so a pin moved by hand at the floorplan does
+not stay. Commit 5251777 moved the two groups by hand, and in run r23 they
+stood where ``flow/pins.tcl`` had put them (``clk`` at 1,778.6 um, the vector
+pins from 1,042.1 to 1,088.3 um, beside the vector store); the constraints
+hold them from the next run on. The positions below are those of the
+outline of 6,741 sites by 760 rows.
 
 ======  ================================  =============  =====================
 Edge    Pins                              Range          Position (um)
 ======  ================================  =============  =====================
-South   ``clk``                           channel        1,468
+South   ``clk``                           channel        1,458 to 1,478
 South   ``rst_n``                         57% to 60%     1,777 to 1,870
 South   ``m_axi_r*``                      66% to 80%     2,057 to 2,494
 South   ``m_axi_w*``, ``m_axi_ar*``,      80% to 98%     2,494 to 3,055
         ``m_axi_aw*``, ``m_axi_b*``
-East    ``vec_*``                         channel        1,137 to 1,184
+East    ``vec_*``                         channel        1,135 to 1,185
 West    ``ref_*``                         80% to 96%     1,667 to 2,000
 North   ``ahb_*``, ``irq``, ``hclk``,     35% to 70%     1,091 to 2,182
         ``hresetn``
@@ -654,6 +659,21 @@ ahead of its leaf buffers, which costs 0.25 to 0.5 ns on its own. Meeting
 the gates without the builder's root buffer. The structure leaves the taps
 near the pin up to 2.2 ns early (the SRAM clock pins south of the banks),
 and padding takes that up.
+
+A fourth attempt replaced the builder below the gates with leaves of the
+project's own (record "r23 trial: clock leaves built below the gates"),
+on the placement of the larger outline. Each gate or group buffer drives
+one leaf buffer for each cluster of at most 30 registers within 100 um,
+or up to four near registers directly, and each tap takes at most 16
+heads. At global route the leaf fell from 1.02 to 0.48 ns and the latest
+branch before padding from 4.197 to 3.787 ns, but padding, which aims at
+that branch as placement parasitics give it, left the insertion delay at
+4.017 to 4.274 ns against the builder's 4.504 ns, and 64 to 76 register
+clock pins slewed over 150 ps at the typical corner. The flow keeps the
+builder's leaves. The trunk, at 2.6 to 2.7 ns against its budget of
+2.2 ns, and padding aimed at placement estimates are what remain, and a
+smaller die or a trunk of fewer, stronger stages would be needed to meet
+3.5 ns.
 
 The limits hold from ``clk`` to every register and macro clock pin at the
 slow corner. They balance the block with the pre-analysis and

@@ -105,17 +105,13 @@ for {set bank 0} {$bank < 4} {incr bank} {
   bgs_centre_pins_on_met3 $inst
 }
 
-# Move the clk pin under the channel between banks 2 and 3, the free course
+# Hold the clk pin under the channel between banks 2 and 3, the free course
 # nearest the middle of the clock's loads, so that the clock spine runs
-# straight north from it
-set met2_grid [$block findTrackGrid [[ord::get_db_tech] findLayer met2]]
-set met2_x0 [lindex [$met2_grid getGridX] 0]
-set met2_pitch [expr {[lindex [$met2_grid getGridX] 1] - $met2_x0}]
-set clk_x [expr {($core_x0 + 3 * ($bank_width + $channel) + $channel / 2.0) * $dbu}]
-set clk_x [expr {($met2_x0 + round(($clk_x - $met2_x0) / $met2_pitch) * $met2_pitch) / double($dbu)}]
-place_pin -pin_name clk -layer met2 -location [list $clk_x [expr {[[$block getDieArea] yMin] / double($dbu)}]] \
-  -pin_size {0.14 0.485} -force_to_die_boundary -placed_status
-puts [format "macros: clk pin at %.2f um" $clk_x]
+# straight north from it. The flow places the pins again after global
+# placement under the stored constraints, so the pin gets a constraint here.
+set clk_x0 [expr {$core_x0 + 3 * ($bank_width + $channel) + 20.0}]
+set_io_pin_constraint -region bottom:$clk_x0-[expr {$clk_x0 + $channel - 40.0}] -pin_names clk
+puts [format "macros: clk pin between %.2f and %.2f um" $clk_x0 [expr {$clk_x0 + $channel - 40.0}]]
 
 # Sums array in the north-east corner, vector store below it, leaving the
 # vector pins a channel between them
@@ -133,26 +129,16 @@ bgs_place [bgs_macro $sums_master "*u_solver*u_sums_lo*"] R0 $sums_x [bgs_snap $
 bgs_place [bgs_macro $sums_master "*u_solver*u_sums_hi*"] R0 $sums_x [bgs_snap $sums_hi_y $core_y0 $row_height]
 bgs_place [bgs_macro $bank_master "*u_intake*u_vector_store*"] R0 $store_x [bgs_snap $store_y $core_y0 $row_height]
 
-# Move the vector pins level with the channel between the vector store and
-# the sums array, two met3 tracks apart from its middle
-set met3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer met3]]
-set met3_y0 [lindex [$met3_grid getGridY] 0]
-set met3_pitch [expr {[lindex [$met3_grid getGridY] 1] - $met3_y0}]
+# Hold the vector pins level with the channel between the vector store and
+# the sums array
+set vector_y0 [expr {$store_y + $store_height + 5.0}]
+set vector_y1 [expr {$sums_hi_y - 5.0}]
 set vector_pins [lsort -dictionary [lmap bterm [$block getBTerms] {
   if {![string match vec_* [$bterm getName]]} continue
   $bterm getName
 }]]
-set die [$block getDieArea]
-set middle [expr {(($store_y + $store_height + $sums_hi_y) / 2.0) * $dbu}]
-set track [expr {round(($middle - $met3_y0) / $met3_pitch) - [llength $vector_pins] + 1}]
-set first_y [expr {($met3_y0 + $track * $met3_pitch) / double($dbu)}]
-foreach name $vector_pins {
-  set y [expr {($met3_y0 + $track * $met3_pitch) / double($dbu)}]
-  place_pin -pin_name $name -layer met3 -location [list [expr {[$die xMax] / double($dbu)}] $y] \
-    -pin_size {0.8 0.3} -force_to_die_boundary -placed_status
-  incr track 2
-}
-puts [format "macros: %d vector pins from %.2f to %.2f um" [llength $vector_pins] $first_y $y]
+set_io_pin_constraint -region right:$vector_y0-$vector_y1 -pin_names $vector_pins
+puts [format "macros: %d vector pins between %.2f and %.2f um" [llength $vector_pins] $vector_y0 $vector_y1]
 
 # Stop on a macro outside the core, off the manufacturing grid or on another
 set macros {}

@@ -19,18 +19,17 @@ proc bgs_pins {patterns} {
 }
 
 # South: AXI4 east of the tile banks, where its queues and the panorama
-# writer sit, with R nearest the banks and W, AR, AW and B beyond it; clock
-# and reset under the last bank (flow/macros.tcl then moves clk under the
-# channel between banks 2 and 3). The south strip under the banks is left to
-# the fill and write buses, because a write buffer placed there to meet W
-# pins under the banks overflowed global routing (run r07).
-set_io_pin_constraint -region bottom:[expr {0.57 * $die_width}]-[expr {0.60 * $die_width}] -pin_names {clk rst_n}
+# writer sit, with R nearest the banks and W, AR, AW and B beyond it; reset
+# under the last bank. The south strip under the banks is left to the fill
+# and write buses, because a write buffer placed there to meet W pins under
+# the banks overflowed global routing (run r07). flow/macros.tcl constrains
+# clk to the channel between banks 2 and 3 once the banks stand.
+set_io_pin_constraint -region bottom:[expr {0.57 * $die_width}]-[expr {0.60 * $die_width}] -pin_names {rst_n}
 set_io_pin_constraint -region bottom:[expr {0.66 * $die_width}]-[expr {0.80 * $die_width}] -pin_names [bgs_pins {m_axi_r*}]
 set_io_pin_constraint -region bottom:[expr {0.80 * $die_width}]-[expr {0.98 * $die_width}] -pin_names [bgs_pins {m_axi_w* m_axi_ar* m_axi_aw* m_axi_b*}]
 
-# East: vector input, moved to the channel between the sums array and the
-# vector store once flow/macros.tcl has placed them
-set_io_pin_constraint -region right:[expr {0.50 * $die_height}]-[expr {0.60 * $die_height}] -pin_names [bgs_pins {vec_*}]
+# East: vector input, constrained by flow/macros.tcl to the channel between
+# the sums array and the vector store once they stand
 
 # West: reference output at the north end, where the ECO keeps its registers
 set_io_pin_constraint -region left:[expr {0.80 * $die_height}]-[expr {0.96 * $die_height}] -pin_names [bgs_pins {ref_*}]
