@@ -128,8 +128,8 @@ hierarchical netlist. The counts include the 4,316 buffers that ABC adds
 for fanout, which the floorplan removes with the cells whose outputs no
 unit reads. Trial s2_nf, before the change of the fill path, gave 51,914,
 and run r19 55,921, where the AXI unit's panorama stream buffer of 32 beats
-took the difference. Since run r20 the flow skips Yosys's own ABC pass (see "Cell types"
-below), which adds 5,897 cells, most of them in the mapper, for 1.3% more
+took the difference. Runs r20 to r23 skipped Yosys's own ABC pass (see "Cell types"
+below), which added 5,897 cells, most of them in the mapper, for 1.3% more
 cell area. The block is 1.7 times the first estimate and below the
 specification's ceiling of 74,000 x 1.5 = 111,000 cells. The mapper, the
 AXI unit and the register unit exceed their estimate most, for reasons of
@@ -189,8 +189,8 @@ of the AXI unit, for example, selects its output beat with 2,450 NAND and
 NOR cells and 521 inverters under the area script, and with 384 MUX4 and
 MUX2 cells under the default one.
 
-Yosys's own ABC pass is skipped (SYNTH_ARGS = -noabc) since run r20,
-because of run r19's finding, where
+Yosys's own ABC pass runs again, as the flow sets it, after runs r20 to
+r23 skipped it (SYNTH_ARGS = -noabc) because of run r19's finding, where
 sign-off's ``rtl`` check found the data inputs of both sums arrays
 different from the RTL. The cause was a register of the solver's
 arithmetic unit that only repeated another. The flag ``fixed_result``
@@ -224,9 +224,14 @@ changed in the random cycles" for the span mapper's ``grp_x``, ``grp_y``
 and ``grp_inside``, where s4_abc had proved the sums arrays' inputs
 different. A synthesis of the same RTL without the pass gives the same
 error on its synthesized netlist, so the error does not come from the pass.
-The pass stays off until the ``rtl`` check passes on a final netlist
-synthesized with it. The closing runs since the correction use the
-corrected RTL without the pass.
+On the final netlist of trial a1, the corrected RTL of 9da66cf
+synthesized with the pass and taken through the flow to GDS on 4 threads,
+sign-off's ``rtl`` check passes (7 of 7 items, 88 of 52,002 compare points
+resting on 20,000 random cycles) and ``equiv`` passes (6 of 6), so the
+flow runs the pass again. Run r23 was built before that trial, from the
+corrected RTL without the pass (62,034 cells). Sign-off's timing was not
+run on trial a1. The flow's own final report finds setup met on every
+path but those from ``scan_en``, which sign-off holds by case analysis.
 
 Full-adder cells stay out of the mapping. With the kit's full and half
 adders (trial s3_stock, 51,381 cells), the floating-point accumulator of

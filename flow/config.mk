@@ -40,14 +40,6 @@ export SYNTH_HIERARCHICAL = 1
 # from NAND2 cells and inverters, which took 1.5 times the cells.
 export ABC_AREA = 0
 
-# Skip Yosys's own ABC pass before mapping. With it, run r19's netlist failed
-# sign-off's rtl check on the sums arrays' inputs, because the pass merged a
-# duplicate register of the solver's arithmetic unit (fixed_result) into a
-# state bit. The RTL no longer has that register, but the rtl check has not
-# yet passed on a final netlist with the pass, so it stays off (about 6,000
-# more cells).
-export SYNTH_ARGS = -noabc
-
 # Keep the kit's full adders out. Their ripple chains missed the clock by
 # 7.8 ns at the slow corner after placement.
 export ADDER_MAP_FILE =
