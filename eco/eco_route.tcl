@@ -271,22 +271,58 @@ if {[info exists ::env(BGS_ANTENNA_ROUNDS)]} {
 set ::bgs_route_procs_only 1
 source flow/post_detail_route.tcl
 
+# Put a diode beside each gate pin of a new net over the antenna ratio,
+# and take up the net's wires so that it is routed again from its guides.
+# repair_antennas stopped with a segmentation fault (setDiodeLoc, on a null
+# instance) on run r23's ECO, with 8 nets over the ratio.
+proc eco_insert_diodes {nets} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diodes {}
+  foreach net $nets {
+    if {[check_antennas -net [$net getName]] == 0} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      lassign [$iterm getAvgXY] ok x y
+      set diode [odb::dbInst_create $block $master "eco_diode_[incr ::eco_diode_count]"]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      lappend diodes $diode
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    route_step "diodes on [$net getName]"
+  }
+  if {[llength $diodes] > 0} {
+    global_connect
+    legalize_only $diodes
+  }
+  return [llength $diodes]
+}
+source flow/legalize_only.tcl
+
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set violations [check_antennas]
   route_step "round $round, $violations nets over the antenna ratio"
   if {$violations == 0} {
     break
   }
-  if {![repair_antennas -ratio_margin 10]} {
-    route_step "round $round inserted no diode"
-    break
-  }
   foreach net $held {
     release_net $net $held_wire($net)
   }
-  check_placement
+  set inserted [eco_insert_diodes $open_nets]
+  if {$inserted > 0} {
+    check_placement
+  }
   foreach net $held {
     hold_net $net $held_wire($net) $held_shapes($net)
+  }
+  if {$inserted == 0} {
+    route_step "round $round inserted no diode"
+    break
   }
   bgs_route_again $block
 }
