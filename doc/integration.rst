@@ -1,12 +1,38 @@
 Integration of bgs
 ==================
 
-``bgs`` is a flat hard block of 3,011.16 x 2,015.52 um with 595 signal pins on
+``bgs`` is a flat hard block of 3,117.42 x 2,083.52 um with 595 signal pins on
 all four edges and its supply on met5 at the east and west edges. It
 connects to the memory fabric by AXI4, to the pre-analysis engine by the
 vector stream, to the reference store by the reference stream and to the
 CPU by AHB-Lite. "Interface of bgs" defines what is seen at these ports.
 This chapter gives what you need to place the block in the chip.
+
+Pins
+----
+
+The pin centres of run r23's base revision, measured on its final
+database, are given below. Pins on the south and north edges are on met2,
+those on the east and west edges on met3, reaching 0.485 um (met2) and
+0.8 um (met3) in from the edge.
+
+=====  ======================================  ===========================
+Edge   Pins                                    Position (um)
+=====  ======================================  ===========================
+South  ``rst_n``, ``clk``                      x = 1,777.7 and 1,778.6
+South  ``m_axi_r*``                            x = 2,058.3 to 2,183.4
+South  ``m_axi_w*``, ``m_axi_ar*``,            x = 2,494.4 to 2,742.8
+       ``m_axi_aw*``, ``m_axi_b*``
+East   ``vec_*``                               y = 1,042.1 to 1,088.3
+West   ``ref_*`` (base revision)               y = 1,667.7 to 1,715.3
+North  ``ahb_*``, ``irq``, ``hclk``,           x = 1,520.1 to 2,181.6
+       ``hresetn``
+North  ``scan_*``, ``test_mode``               x = 2,245.0 to 2,648.9
+=====  ======================================  ===========================
+
+The next closing run moves ``clk`` to x = 1,458 to 1,478 um and the vector
+pins to y = 1,135 to 1,185 um ("Specification of bgs", section Pins), and
+this table will then change with it.
 
 Clocks
 ------
@@ -21,10 +47,10 @@ shift       Both      20 MHz             Scan shift on ``clk`` and ``hclk``
 ==========  ========  =================  =====================================
 
 The specification allows 3.5 ns of ``clk`` insertion delay inside the block
-and 0.7 ns of skew at the slow corner. Run r22's final database has
-3.752 ns on average (4.106 ns at most) and 0.654 ns of skew, so the delay
-is missed and the skew met, and sign-off reads a mean arrival of 3.741 ns
-at the port registers. The vector and reference
+and 0.7 ns of skew at the slow corner. Run r23's final database has
+3.744 ns on average (4.137 ns at most) and 0.755 ns of skew, so both are
+missed, and sign-off reads a mean arrival of 3.734 ns at the port
+registers. The vector and reference
 streams are synchronous to the pre-analysis engine and the reference store,
 so you must balance their clock leaves with this insertion delay. The
 timing model gives the exact figure of each revision.
@@ -95,10 +121,10 @@ so no chip wire can cross it.
 
 The block's static IR drop is held within 2% of 1.6 V, or 32 mV a rail,
 measured from these pins. The drop of the chip's grid up to the pins adds
-to it, so it must come out of the chip's own share. Sign-off of run r22
-reads 139.6 mW at ss with the bench's workload activity (83.6 mW of it in
-the SRAMs, 8 mW each, an estimate from the specification), or 87 mA at
-1.6 V, and a drop of 17.5 mV (1.096%) on VDD and 17.1 mV on VSS.
+to it, so it must come out of the chip's own share. Sign-off of run r23
+reads 138.1 mW at ss with the bench's workload activity (83.6 mW of it in
+the SRAMs, 8 mW each, an estimate from the specification), or 86 mA at
+1.6 V, and a drop of 17.3 mV (1.082%) on VDD and 17.0 mV on VSS.
 
 Scan
 ----
@@ -157,8 +183,8 @@ above hold for both, except for the rows below.
 ===================================  ============================  ===========================
 Item                                 Base revision                 ECO revision
 ===================================  ============================  ===========================
-``ref_*`` pins                       West edge, met3, y = 1,637.8  North edge, met2, x = 230.23
-                                     to 1,684.0 um                 to 391.23 um, about 4.6 um
+``ref_*`` pins                       West edge, met3, y = 1,667.7  North edge, met2, x = 230.23
+                                     to 1,715.3 um                 to 391.23 um, about 4.6 um
                                                                    apart
 ``ref_*`` pin order                  As placed by the flow         West to east: ``ref_ready``,
                                                                    ``ref_valid``, ``ref_first``,
@@ -190,37 +216,38 @@ inputs, so a fabric without the slice needs the ECO revision.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-Both revisions' figures come from run r22: sign-off and the own checks on
-each revision's final database, from one ``make signoff`` in a clean
-checkout.
+Both revisions' figures come from run r23: sign-off and the own checks on
+each revision's final database. The base revision comes from one
+``make signoff`` in a clean checkout at 9da66cf. The ECO revision was
+built again in that checkout with the routing script of 37058c3, because
+the router's antenna repair stopped in that ``make``.
 
 ============================================  ==========================  ==========================
-Figure                                        Base revision (r22)         ECO revision (r22)
+Figure                                        Base revision (r23)         ECO revision (r23)
 ============================================  ==========================  ==========================
 Sign-off verdict                              PASS (``bgs``)              PASS (``bgs_eco``)
-Setup slack, worst mode and corner            +0.362 ns                   +0.178 ns
-Hold slack, worst mode and corner             +0.028 ns                   +0.028 ns
-``clk`` insertion delay, max at ss            4.106 ns                    4.106 ns
-``clk`` skew at ss                            0.654 ns                    0.654 ns
+Setup slack, worst mode and corner            +0.309 ns                   +0.309 ns
+Hold slack, worst mode and corner             +0.082 ns                   +0.082 ns
+``clk`` insertion delay, max at ss            4.137 ns                    4.137 ns
+``clk`` skew at ss                            0.755 ns                    0.755 ns
 Router and DRC violations                     0                           0
 Pins over the slew or load limit              0                           0
-Power at ss, workload activity                139.6 mW                    139.6 mW
-Static IR drop, VDD                           17.5 mV (1.096%)            17.5 mV (1.096%)
-Standard cells added, resized or moved                                    49 of 83,918 (0.058%)
-Nets routed again                                                         77
+Power at ss, workload activity                138.1 mW                    138.1 mW
+Static IR drop, VDD                           17.3 mV (1.082%)            17.3 mV (1.082%)
+Standard cells added, resized or moved                                    44 of 82,111 (0.054%)
+Nets routed again                                                         72
 ============================================  ==========================  ==========================
 
 On the ECO revision, sign-off's ``sdc`` check reads the budgets of the
 revision table, and ``frozen`` finds no change to the clock tree, the
 logic, the ports, the outline, the pins other than ``ref_*``, the place of
-any cell, or met5 and its vias. The 49 changed cells are the 36 buffers
-under the new pins, 11 antenna diodes on their new wires and two cells on
-the AXI read path that the repair sized up in place.
+any cell, or met5 and its vias. The 44 changed cells are the 36 buffers
+under the new pins and 8 antenna diodes on their new wires.
 
 Balance the leaves of the pre-analysis engine and the reference store
-against the ``clk`` insertion delay of the revision that you use, 3.75 ns
-on average and 4.106 ns at most at ss (sign-off's mean arrival at the port
-registers is 3.741 ns). Both miss the specification's 3.5 ns. The ECO does
+against the ``clk`` insertion delay of the revision that you use, 3.74 ns
+on average and 4.137 ns at most at ss (sign-off's mean arrival at the port
+registers is 3.734 ns). Both miss the specification's 3.5 ns. The ECO does
 not touch the tree, so both revisions have the same one.
 
 Hand-off views

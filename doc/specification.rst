@@ -884,7 +884,11 @@ these steps:
    vias and the router's patches), and its own wire is set aside and given
    back afterwards. The script stops if a
    held net's wires changed. It then repairs antennas on the new wires in
-   the base flow's rounds.
+   up to three rounds. Each round puts a ``diode_2`` beside every gate pin
+   of a new net over the ratio, legalizes the diodes alone and routes the
+   net again from its guides. ``repair_antennas`` did this up to run r22
+   and stopped with a segmentation fault on run r23's ECO (8 nets over the
+   ratio), where the script's own diodes cleared them in one round.
 #. Where a new wire still breaks a rule against a held signal net, the
    routing runs again from the same database, and that net is routed
    again as well, inside guides over its old wire. ``make eco`` allows

@@ -59,6 +59,10 @@ r22   cbcafe1  Both revisions from one      +0.362    0.00      +0.028    0     
                make signoff; sign-off
                PASS for bgs and bgs_eco,
                recorded
+r23   9da66cf  Outline at 46%; sign-off     +0.309    0.00      +0.082    0         0    2.52
+               PASS for bgs, ECO rebuilt
+               with 37058c3's routing;
+               clock leaf trial
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 
 The WNS of r02 and r03 is the flow's report after ``repair_design``, before
@@ -81,7 +85,8 @@ there), ``r10_outline_probe.rst``, ``r11_scan_order.rst``,
 ``r15_bank_tracks.rst``, ``r16_clean_rerun.rst``, ``r17_clock_padding.rst``,
 ``r17_bank_pin_trial.rst``, ``r18_trials.rst``, ``r19_closing_run.rst``,
 ``r20_closing_run.rst``, ``r21_closing_run.rst``,
-``r22_closing_run.rst``.
+``r22_closing_run.rst``, ``r23_closing_run.rst``,
+``r23_clock_leaf_trial.rst``.
 r18's area is trial s2_nf's synthesis, and its overflow that of trunk T4's
 global route on r17's placement (the trials at a density of 0.55
 overflowed). r19's

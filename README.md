@@ -8,104 +8,116 @@ current frame's background back into the panorama. It is one flat block in
 sky130hd at 78 MHz, with seven SRAM macros, an AXI4 master, a vector input,
 a reference output and an AHB-Lite register slave.
 
-![Layout](runs/r22_layout.png)
+![Layout](runs/r23_layout.png)
 
-The picture is run r22's GDS of the base revision, drawn by
+The picture is run r23's GDS of the base revision, drawn by
 `scripts/gds_picture.py`: the four turned tile banks in a row above the AXI
 strip on the south edge, the sums array and the vector store in the east
 column, and the logic between them.
 
-## Latest run: r22
+## Latest run: r23
 
-Run r22 (`runs/r22_closing_run.rst`) is one `make signoff CORES=8
-SIGNOFF_ARGS=--record` in a clean checkout at cbcafe1 on 8 threads. It
-built both revisions and signed both off, with no stage run again by hand:
+Run r23 (`runs/r23_closing_run.rst`) is one `make signoff CORES=8
+SIGNOFF_ARGS=--record` in a clean checkout at 9da66cf on 8 threads, on the
+outline of 46% (core 3,100.86 x 2,067.20 um, die 3,117.42 x 2,083.52 um):
 
 - Base revision: **SIGNOFF PASS** for `bgs`, all 28 checks that apply,
-  with setup +0.362 ns at ss and hold +0.028 ns at ff in both modes, no
+  with setup +0.309 ns at ss and hold +0.082 ns at ff in both modes, no
   slew or load over its limit, DRC, LVS, antenna, `rtl` and `equiv` clean,
-  and the throughput goal met.
-- ECO revision (`bgs_eco`: the reference port on the north edge, output
-  budget 50%, AXI read inputs 55%): **SIGNOFF PASS** for `bgs_eco`, 29
-  checks, among them `frozen` (clock tree, logic, ports, outline, pins but
-  `ref_*`, the place of every cell, met5 and via4 unchanged), `equiv`
-  against the frozen netlist and `gatesim`, with setup +0.178 ns and hold
-  +0.028 ns. 49 of 83,918 cells changed (0.058%), none moved.
+  and the throughput goal met. Utilization is 45.70% (`check_outline.sh`
+  passes).
+- ECO revision: the ECO's routing stopped in that `make` with a
+  segmentation fault in the router's antenna repair, so the ECO revision
+  was built again in the same checkout with 37058c3's routing script, which
+  places its own diodes, and signed off with `make eco-signoff-run`:
+  **SIGNOFF PASS** for `bgs_eco`, 29 checks, among them `frozen` (clock
+  tree, logic, ports, outline, pins but `ref_*`, the place of every cell,
+  met5 and via4 unchanged), `equiv` against the frozen netlist and
+  `gatesim`, with setup +0.309 ns and hold +0.082 ns under the late
+  budgets. 44 of 82,111 cells were added (36 port buffers and 8 diodes,
+  0.054%), none resized or moved.
 
-Two of the own checks miss their targets on both revisions, the `clk`
-insertion delay (4.106 ns against 3.5 ns) and the utilization (49.09%
-against 45% to 47%), so `make signoff` ends with an error (exit 2) from
-those two checks alone. The block is signed off by the sign-off command
-but does not meet every target of the specification.
+`signoff run --release` on the base revision in the same checkout, after
+the run, ends with `SIGNOFF PASS bgs: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, faults` (`record` passes against the figures
+that r23 wrote). It was not run on the ECO revision.
 
-The hand-off views of both revisions were built from r22's databases with
-`make handoff` and `make eco-handoff` (HANDOFF PASS), at cbcafe1 in the run
-and again at 3932cc3, whose 58cd961 writes each corner's Liberty from
-sign-off's extraction at that corner. Between cbcafe1 and 3932cc3 only
-the hand-off recipes of the `Makefile` and `eco/eco.mk`, the hand-off
-scripts and the documents changed.
+The own clock tree check fails on both revisions: `clk` insertion
+4.137 ns against 3.5 ns and skew 0.755 ns against 0.7 ns. The skew met its
+limit in every run from r17 to r22 and is missed on the larger core.
 
-**Release 1.0 is not signed off**, and the release is not marked: the two
-own checks above miss, and `signoff run --release` was not run. The misses
-are listed under Status with their figures and causes.
+**Release 1.0 is not marked.** r23 is not one `make signoff` at one
+commit (the ECO revision was rebuilt with a later routing script), and the
+`clk` skew misses its limit without an attempt at it yet. The `clk`
+insertion delay stays a listed miss after four different attempts (see
+Status).
+
+The hand-off views of both revisions were built from r23's databases in
+the run's checkout with `make handoff` and `make eco-handoff`
+(HANDOFF_RESULT_PLACEHOLDER).
 
 ## Targets and results
 
-Figures come from run r22 (base revision) unless the row names another
+Figures come from run r23 (base revision) unless the row names another
 run. The runs and their commits are in `runs/runs.rst`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner, setup +0.362 ns | r22 |
-| Hold, every corner | 50 ps uncertainty | met, +0.028 ns at ff (sign-off `slack`) | r22 |
-| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`, r19) | r22, r19 |
+| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner, setup +0.309 ns | r23 |
+| Hold, every corner | 50 ps uncertainty | met, +0.082 ns at ff (sign-off `slack`) | r23 |
+| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`, r19) | r23, r19 |
 | Frame pace at the reference store's rate | both passes within a 30 frames/s frame time | met at 1920 x 1088 (`make pace-1080p`); missed by 1.5% on the 768 x 128 workload frames (`make pace-workload`) | bench, r19 |
-| Cell count | about 37,000 planned, 111,000 ceiling | 61,818 after synthesis (sign-off `size` passes) | r22 |
-| Outline | 1.5:1, 46% utilization, die at most 6,070,000 um2 | die 3,011.16 x 2,015.52 um (6,069,053 um2, goal met); 49.09% of the core (missed, `scripts/check_outline.sh`) | r22 |
-| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r22 |
-| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 4.106 ns (missed) and 0.654 ns on the final database (`scripts/check_clock_tree.sh`); `hclk` 2.425 ns, 0.266 ns | r22 |
-| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 129 ps, 0.225 ns (sign-off `clocks`) | r22 |
-| Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r22 |
-| LVS, DRC | clean | clean | r22 |
-| Antenna ratio | kit's rules | met | r22 |
-| Slew, capacitance | Liberty's and the SDC's limits | met: worst slew 0.142 ns at ss, largest SRAM output load 16.6 fF against 27.56 fF | r22 |
-| Static IR drop per rail | 2% | 1.096% (17.5 mV), met (sign-off `ir`) | r22 |
-| Power at ss, workload activity | | 139.6 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r22 |
-| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`) | r22 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.67% of lines, 99.43% of branches; 27 of 30 and 15 of 20 | r22 |
-| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r22 |
-| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv`; ECO revision below | r22 |
+| Cell count | about 37,000 planned, 111,000 ceiling | 62,034 after synthesis without Yosys's ABC pass (sign-off `size` passes); 55,840 with it (trial a1, the flow's setting from 517a271) | r23 |
+| Outline | 1.5:1, 46% utilization, die at most 6,530,000 um2 | die 3,117.42 x 2,083.52 um (6,495,207 um2, goal met); 45.70% of the core (met, `scripts/check_outline.sh`) | r23 |
+| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r23 |
+| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 4.137 ns and 0.755 ns on the final database, both missed (`scripts/check_clock_tree.sh`); `hclk` 2.513 ns, 0.323 ns | r23 |
+| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 128.5 ps, 0.382 ns (sign-off `clocks`) | r23 |
+| Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r23 |
+| LVS, DRC | clean | clean | r23 |
+| Antenna ratio | kit's rules | met | r23 |
+| Slew, capacitance | Liberty's and the SDC's limits | met: worst slew 0.136 ns at ss, largest SRAM output load 17.6 fF against 27.56 fF | r23 |
+| Static IR drop per rail | 2% | 1.082% (17.3 mV), met (sign-off `ir`) | r23 |
+| Power at ss, workload activity | | 138.1 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r23 |
+| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`) | r23 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.67% of lines, 99.43% of branches; 27 of 30 and 15 of 20 | r23 |
+| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r23 |
+| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv`; ECO revision below | r23 |
 
-ECO revision, run r22 (the same `make signoff`):
+ECO revision, run r23 (rebuilt with 37058c3's routing script):
 
 | Target | Limit | Measured |
 |---|---|---|
 | Sign-off of `bgs_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded in `runs/signoff.csv` |
-| Setup, hold under the late budgets | met | +0.178 ns at ss, +0.028 ns at ff |
-| Standard cells added, resized or moved | at most 3% | 49 of 83,918 (0.058%): 36 port buffers and 11 diodes added, 2 cells resized in place, none moved (`scripts/check_eco_share.sh`) |
-| `ref_*` pins | north edge, north-west region | met (`scripts/check_eco_pins.sh`) |
+| Setup, hold under the late budgets | met | +0.309 ns at ss, +0.082 ns at ff |
+| Standard cells added, resized or moved | at most 3% | 44 of 82,111 (0.054%): 36 port buffers and 8 antenna diodes added, none resized or moved (`scripts/check_eco_share.sh`) |
+| `ref_*` pins | north edge, north-west region | met, x = 230.2 to 391.2 um (`scripts/check_eco_pins.sh`) |
 | Port registers' clock leaves and scan positions | unchanged | met, no register moved (`scripts/check_eco_flops.sh`) |
-| Clock tree on the ECO database | 3.5 ns, 0.7 ns | 4.106 ns (missed, the base revision's tree) and 0.654 ns |
-| Scan shift on the ECO database | every chain | met (`scripts/scan_shift.sh`) |
+| Clock tree on the ECO database | 3.5 ns, 0.7 ns | 4.137 ns and 0.755 ns, both missed (the base revision's tree) |
+| Utilization, scan shift on the ECO database | 45% to 47%; every chain | 45.71%, met (`scripts/check_outline.sh`, `scripts/scan_shift.sh`) |
 
 ## Status
 
-Both revisions are signed off by the sign-off command (run r22). What
-stays open, each with its row in `signoff/pending` (figure, cause and
-attempts):
+The base revision is signed off by the sign-off command on the outline of
+46% (run r23). What stays open, each with its row in `signoff/pending`
+(figure, cause and attempts):
 
-- Clock tree: 4.106 ns of `clk` insertion against 3.5 ns (skew 0.654 ns
-  meets 0.7 ns). Three trunks missed 3.5 ns in trials r18, and taps with
-  fewer heads gained 0.13 ns at the tree step in r22's trial. The latest
-  registers sit behind eight buffer and gate stages of 0.36 to 0.66 ns
-  each at ss, round the SRAMs up to 3.2 mm from the `clk` pin.
-- Outline: 49.09% utilization against 45% to 47%, because the die is held
-  to the die-area goal of the locked limits, which came from r17's area
-  before the stream buffer (about 95,000 um2) and the synthesis without
-  Yosys's ABC pass were added. The goal and the 46% target cannot both hold
-  at this RTL.
+- Clock tree: 4.137 ns of `clk` insertion against 3.5 ns, and 0.755 ns of
+  skew against 0.7 ns. Four attempts missed the insertion limit: three
+  trunks (trials r18), taps with fewer heads (r22's trial, 0.13 ns), and
+  the project's own leaves below the gates (record "r23 trial: clock
+  leaves built below the gates", 4.017 to 4.274 ns at global route against
+  the builder's 4.504 ns, not taken because 64 to 76 clock pins slewed
+  over 150 ps). The trunk takes 2.6 to 3.2 ns against its budget of
+  2.2 ns, and padding aims at placement estimates and left the padded
+  branches up to 0.5 ns late after routing, which also sets the skew.
 - Frame pace on the 768 x 128 workload frames: 1.5% over the scaled frame
   time (met at 1920 x 1088).
+
+Changed after r23 and not yet in a closing run: the pin constraints of
+1991fa2 (in r23 the hand moves of `clk` and the vector pins did not hold),
+Yosys's ABC pass (517a271, `rtl` and `equiv` pass on trial a1's final
+netlist, sign-off timing not run on it) and the ECO's own diodes
+(37058c3, used for r23's ECO revision).
 
 Known weaknesses, without a pending row:
 
@@ -116,12 +128,8 @@ Known weaknesses, without a pending row:
   names differ between sign-off's SPEF and the flow's database (none on a
   port path; "Specification of bgs", section Late change). Sign-off times the ECO
   revision with its own extraction.
-- Yosys names some nets after the checkout's absolute path, so runs in
-  different checkouts are not bit-identical (r22 against r21: equal
-  figures to the last digits, different stage hashes).
-- Each later `make` of the base merges its GDS again, because the flow
-  writes `6_final.sdc` after the GDS; in r22 the merged GDS has the hash
-  that sign-off recorded.
+- The ECO's diode script puts one diode beside each gate pin of a net over
+  the ratio in each round; it has served on r23's 8 nets only.
 
 `doc/integration.rst` gives both revisions' figures and says which
 revision fits which top level.
@@ -157,7 +165,13 @@ catch.
 
 `build/` is the flow's work area and is never committed. Every flow stage
 runs on `CORES` threads (8 unless given), and the recorded runs used 8, at
-which the flow repeats exactly.
+which the flow repeats exactly. The flow names the RTL sources from the
+project root, so that two checkouts at different paths give the same
+synthesized netlist (`1_2_yosys.v` and `1_synth.odb` of 9da66cf were
+byte-identical in run r23's checkout and in a second checkout at another
+path), and make must run there. `make final` merges the GDS
+only when the final database is newer than it, because the flow's own merge
+depends on a phony target and ran at every make.
 
 ## Documents
 
