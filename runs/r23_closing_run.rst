@@ -139,6 +139,14 @@ after the run, ended with ``SIGNOFF PASS bgs: 29 passed; not applicable:
 lock, frozen, rebuilt, levels, faults``, with ``record`` passing against
 the figures that r23 wrote. It was not run on the ECO revision.
 
+Hand-off views
+--------------
+
+``make handoff`` and ``make eco-handoff`` in the run's checkout, after the
+sign-offs, wrote both revisions' views from r23's databases
+(``HANDOFF PASS`` for both). The ECO's hand-off copies the ECO scripts as
+they were built, with 37058c3's ``eco/eco_route.tcl``.
+
 Not run or not clean
 --------------------
 

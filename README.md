@@ -54,7 +54,8 @@ Status).
 
 The hand-off views of both revisions were built from r23's databases in
 the run's checkout with `make handoff` and `make eco-handoff`
-(HANDOFF_RESULT_PLACEHOLDER).
+(HANDOFF PASS for both), each corner's Liberty from sign-off's extraction
+at that corner.
 
 ## Targets and results
 
