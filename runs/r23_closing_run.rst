@@ -137,7 +137,8 @@ fault was caught.
 ``signoff run --release`` on the base revision in the run's checkout,
 after the run, ended with ``SIGNOFF PASS bgs: 29 passed; not applicable:
 lock, frozen, rebuilt, levels, faults``, with ``record`` passing against
-the figures that r23 wrote. It was not run on the ECO revision.
+the figures that r23 wrote. On the ECO revision it ended with ``SIGNOFF
+PASS bgs_eco: 30 passed; not applicable: lock, rebuilt, levels, faults``.
 
 Hand-off views
 --------------

@@ -40,7 +40,8 @@ outline of 46% (core 3,100.86 x 2,067.20 um, die 3,117.42 x 2,083.52 um):
 `signoff run --release` on the base revision in the same checkout, after
 the run, ends with `SIGNOFF PASS bgs: 29 passed; not applicable: lock,
 frozen, rebuilt, levels, faults` (`record` passes against the figures
-that r23 wrote). It was not run on the ECO revision.
+that r23 wrote), and on the ECO revision with `SIGNOFF PASS bgs_eco: 30
+passed; not applicable: lock, rebuilt, levels, faults`.
 
 The own clock tree check fails on both revisions: `clk` insertion
 4.137 ns against 3.5 ns and skew 0.755 ns against 0.7 ns. The skew met its
