@@ -680,6 +680,20 @@ builder's leaves. The trunk, at 2.6 to 2.7 ns against its budget of
 smaller die or a trunk of fewer, stronger stages would be needed to meet
 3.5 ns.
 
+Padding sets the skew. Up to run r23 it aimed at the arrivals that
+placement parasitics give and took each ``clkbuf_2`` as 0.20 ns; r23's
+estimates put the latest ``clk`` branch at 4.391 ns, sampled padding
+buffers took 0.17 to 0.55 ns (mean 0.315 ns), and the routed tree spread
+over 0.755 ns against the limit of 0.7 ns. From 66453ea padding reads the
+arrivals from a global route of the placed tree, and runs in two passes
+against one target: the first at 0.30 ns a buffer, rounded down, so that
+branches end early rather than late, the second, after the buffers are
+legalized and the tree routed again, adding a buffer wherever a branch is
+still early by more than half a step. On r23's placement the skew at the
+end of global routing fell from 0.775 to 0.500 ns, with the insertion
+delay unchanged (record "r25 trials: clock padding aimed at a global
+route").
+
 The limits hold from ``clk`` to every register and macro clock pin at the
 slow corner. They balance the block with the pre-analysis and
 reference-store neighbours, which exchange streams with it synchronously.
