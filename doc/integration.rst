@@ -11,7 +11,7 @@ This chapter gives what you need to place the block in the chip.
 Pins
 ----
 
-The pin centres of run r23's base revision, measured on its final
+The pin centres of run r24's base revision, measured on its final
 database, are given below. Pins on the south and north edges are on met2,
 those on the east and west edges on met3, reaching 0.485 um (met2) and
 0.8 um (met3) in from the edge.
@@ -19,20 +19,21 @@ those on the east and west edges on met3, reaching 0.485 um (met2) and
 =====  ======================================  ===========================
 Edge   Pins                                    Position (um)
 =====  ======================================  ===========================
-South  ``rst_n``, ``clk``                      x = 1,777.7 and 1,778.6
+South  ``clk``                                 x = 1,458.4
+South  ``rst_n``                               x = 1,777.7
 South  ``m_axi_r*``                            x = 2,058.3 to 2,183.4
 South  ``m_axi_w*``, ``m_axi_ar*``,            x = 2,494.4 to 2,742.8
        ``m_axi_aw*``, ``m_axi_b*``
-East   ``vec_*``                               y = 1,042.1 to 1,088.3
+East   ``vec_*``                               y = 1,135.9 to 1,182.2
 West   ``ref_*`` (base revision)               y = 1,667.7 to 1,715.3
 North  ``ahb_*``, ``irq``, ``hclk``,           x = 1,520.1 to 2,181.6
        ``hresetn``
 North  ``scan_*``, ``test_mode``               x = 2,245.0 to 2,648.9
 =====  ======================================  ===========================
 
-The next closing run moves ``clk`` to x = 1,458 to 1,478 um and the vector
-pins to y = 1,135 to 1,185 um ("Specification of bgs", section Pins), and
-this table will then change with it.
+``clk`` and the vector pins are held by pin constraints in the channels
+named in "Specification of bgs", section Pins (``clk`` within x = 1,458 to
+1,478 um, the vector pins within y = 1,135 to 1,185 um).
 
 Clocks
 ------
@@ -47,9 +48,9 @@ shift       Both      20 MHz             Scan shift on ``clk`` and ``hclk``
 ==========  ========  =================  =====================================
 
 The specification allows 3.5 ns of ``clk`` insertion delay inside the block
-and 0.7 ns of skew at the slow corner. Run r23's final database has
-3.744 ns on average (4.137 ns at most) and 0.755 ns of skew, so both are
-missed, and sign-off reads a mean arrival of 3.734 ns at the port
+and 0.7 ns of skew at the slow corner. Run r24's final database has
+3.906 ns on average (4.323 ns at most) and 0.786 ns of skew, so both are
+missed, and sign-off reads a mean arrival of 3.886 ns at the port
 registers. The vector and reference
 streams are synchronous to the pre-analysis engine and the reference store,
 so you must balance their clock leaves with this insertion delay. The
@@ -121,8 +122,8 @@ so no chip wire can cross it.
 
 The block's static IR drop is held within 2% of 1.6 V, or 32 mV a rail,
 measured from these pins. The drop of the chip's grid up to the pins adds
-to it, so it must come out of the chip's own share. Sign-off of run r23
-reads 138.1 mW at ss with the bench's workload activity (83.6 mW of it in
+to it, so it must come out of the chip's own share. Sign-off of run r24
+reads 137.5 mW at ss with the bench's workload activity (83.6 mW of it in
 the SRAMs, 8 mW each, an estimate from the specification), or 86 mA at
 1.6 V, and a drop of 17.3 mV (1.082%) on VDD and 17.0 mV on VSS.
 
@@ -216,38 +217,36 @@ inputs, so a fabric without the slice needs the ECO revision.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-Both revisions' figures come from run r23: sign-off and the own checks on
-each revision's final database. The base revision comes from one
-``make signoff`` in a clean checkout at 9da66cf. The ECO revision was
-built again in that checkout with the routing script of 37058c3, because
-the router's antenna repair stopped in that ``make``.
+Both revisions' figures come from run r24 (release 1.0): sign-off and the
+own checks on each revision's final database, from one ``make signoff``
+in a clean checkout at 2527334.
 
 ============================================  ==========================  ==========================
-Figure                                        Base revision (r23)         ECO revision (r23)
+Figure                                        Base revision (r24)         ECO revision (r24)
 ============================================  ==========================  ==========================
 Sign-off verdict                              PASS (``bgs``)              PASS (``bgs_eco``)
-Setup slack, worst mode and corner            +0.309 ns                   +0.309 ns
-Hold slack, worst mode and corner             +0.082 ns                   +0.082 ns
-``clk`` insertion delay, max at ss            4.137 ns                    4.137 ns
-``clk`` skew at ss                            0.755 ns                    0.755 ns
+Setup slack, worst mode and corner            +0.283 ns                   +0.283 ns
+Hold slack, worst mode and corner             +0.070 ns                   +0.070 ns
+``clk`` insertion delay, max at ss            4.323 ns                    4.323 ns
+``clk`` skew at ss                            0.786 ns                    0.786 ns
 Router and DRC violations                     0                           0
 Pins over the slew or load limit              0                           0
-Power at ss, workload activity                138.1 mW                    138.1 mW
-Static IR drop, VDD                           17.3 mV (1.082%)            17.3 mV (1.082%)
-Standard cells added, resized or moved                                    44 of 82,111 (0.054%)
+Power at ss, workload activity                137.5 mW                    137.6 mW
+Static IR drop, VDD                           17.3 mV (1.083%)            17.3 mV (1.083%)
+Standard cells added, resized or moved                                    47 of 76,694 (0.061%)
 Nets routed again                                                         72
 ============================================  ==========================  ==========================
 
 On the ECO revision, sign-off's ``sdc`` check reads the budgets of the
 revision table, and ``frozen`` finds no change to the clock tree, the
 logic, the ports, the outline, the pins other than ``ref_*``, the place of
-any cell, or met5 and its vias. The 44 changed cells are the 36 buffers
-under the new pins and 8 antenna diodes on their new wires.
+any cell, or met5 and its vias. The 47 changed cells are the 36 buffers
+under the new pins and 11 antenna diodes on their new wires.
 
 Balance the leaves of the pre-analysis engine and the reference store
-against the ``clk`` insertion delay of the revision that you use, 3.74 ns
-on average and 4.137 ns at most at ss (sign-off's mean arrival at the port
-registers is 3.734 ns). Both miss the specification's 3.5 ns. The ECO does
+against the ``clk`` insertion delay of the revision that you use, 3.91 ns
+on average and 4.323 ns at most at ss (sign-off's mean arrival at the port
+registers is 3.886 ns). Both miss the specification's 3.5 ns. The ECO does
 not touch the tree, so both revisions have the same one.
 
 Hand-off views

@@ -510,8 +510,11 @@ and ``u_sums_hi``. The flow places every pin again after global placement
 under the stored constraints, so a pin moved by hand at the floorplan does
 not stay. Commit 5251777 moved the two groups by hand, and in run r23 they
 stood where ``flow/pins.tcl`` had put them (``clk`` at 1,778.6 um, the vector
-pins from 1,042.1 to 1,088.3 um, beside the vector store); the constraints
-hold them from the next run on. The positions below are those of the
+pins from 1,042.1 to 1,088.3 um, beside the vector store). In run r24,
+the first built with the constraints, ``clk`` stands at 1,458.4 um and the
+vector pins from 1,135.9 to 1,182.2 um. With the pin in the channel the
+``clk`` insertion delay did not fall: 4.323 ns in r24 against 4.137 ns in
+r23, with registers of the AXI read stream buffer latest in both. The positions below are those of the
 outline of 6,741 sites by 760 rows.
 
 ======  ================================  =============  =====================
@@ -680,19 +683,21 @@ builder's leaves. The trunk, at 2.6 to 2.7 ns against its budget of
 smaller die or a trunk of fewer, stronger stages would be needed to meet
 3.5 ns.
 
-Padding sets the skew. Up to run r23 it aimed at the arrivals that
-placement parasitics give and took each ``clkbuf_2`` as 0.20 ns; r23's
-estimates put the latest ``clk`` branch at 4.391 ns, sampled padding
-buffers took 0.17 to 0.55 ns (mean 0.315 ns), and the routed tree spread
-over 0.755 ns against the limit of 0.7 ns. From 66453ea padding reads the
-arrivals from a global route of the placed tree, and runs in two passes
-against one target: the first at 0.30 ns a buffer, rounded down, so that
-branches end early rather than late, the second, after the buffers are
-legalized and the tree routed again, adding a buffer wherever a branch is
-still early by more than half a step. On r23's placement the skew at the
-end of global routing fell from 0.775 to 0.500 ns, with the insertion
-delay unchanged (record "r25 trials: clock padding aimed at a global
-route").
+Padding sets the skew. It aims at the arrivals that placement parasitics
+give and takes each ``clkbuf_2`` as 0.20 ns; r23's estimates put the
+latest ``clk`` branch at 4.391 ns, padding buffers sampled in trial p1 took 0.17 to
+0.55 ns (mean 0.315 ns), and the routed tree spread over 0.755 ns (r24:
+0.786 ns) against the limit of 0.7 ns. An attempt at the skew (record
+"r25: clock padding aimed at a global route") read the arrivals from a
+global route of the placed tree and padded in two passes against one
+target, the second after the buffers were legalized and the tree routed
+again. On r23's placement the skew at the end of global routing fell from
+0.775 to 0.500 ns, but in closing run r25 it came to 0.707 ns on the final
+database, sign-off's own skew figure rose from 0.765 to 0.849 ns, and a
+tap that drives 84 padding buffers and 29 gates slewed over 1.5 ns once
+the router's antenna diodes were on it, so sign-off failed. The flow keeps
+the padding of r24. A next attempt needs a bound on each tap's load and
+padding aimed at delays from extracted routing.
 
 The limits hold from ``clk`` to every register and macro clock pin at the
 slow corner. They balance the block with the pre-analysis and

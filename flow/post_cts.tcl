@@ -82,18 +82,6 @@ detailed_placement
 # is made on each clock: a second one in a trial on run r17's placement
 # padded to a target that the first pass had already raised, and ended
 # 0.2 ns later.
-#
-# The arrivals that padding aims at come from a global route of the placed
-# tree, not from placement estimates. In run r23 the estimates put the
-# latest clk branch at 4.391 ns; the routed tree spread from 3.382 to 4.137
-# ns (0.755 ns of skew against 0.7 ns). The clock leaf trial of r23 saw the
-# estimates' error on its own leaves: 4.155 ns estimated, 3.787 ns at global
-# route. Aimed at a global route in trial p1 (r23's placement), clk at the
-# end of the global route stage spread over 0.732 ns against r23's 0.775 ns
-# there. The trunk's non-default rule is taken off for this route as
-# flow/pre_global_route.tcl does, and the route is cleared again once the
-# arrivals are read: the flow's global route stage routes the padded and
-# repaired tree anew.
 set_propagated_clock [all_clocks]
 
 proc bgs_sink_latencies {} {
@@ -182,11 +170,7 @@ proc bgs_insert_delay {block iterms count} {
 }
 
 # Pad the branches below a net: delay is the padding already above it. The
-# registers that a net drives itself are padded as one group. The number of
-# buffers is rounded down in the first pass, so that no branch is padded
-# past the target, and to the nearest in the second, so that a branch ends
-# within half a step of it. Rounded down in the second pass too, a branch
-# could stay up to a whole step early.
+# registers that a net drives itself are padded as one group.
 proc bgs_pad_branches {block net target delay step latest_name direct_name latencies} {
   upvar $latest_name latest
   upvar $direct_name direct
@@ -203,7 +187,7 @@ proc bgs_pad_branches {block net target delay step latest_name direct_name laten
     }
     if {![dict exists $latest $below] || [dict get $latest $below] eq ""} continue
     set slack [expr {$target - [dict get $latest $below] - $delay}]
-    set count [expr {int(floor($slack / $step + $::bgs_pad_rounding))}]
+    set count [expr {int($slack / $step)}]
     if {$count > 0} {
       bgs_insert_delay $block [list $iterm] $count
       incr added $count
@@ -214,7 +198,7 @@ proc bgs_pad_branches {block net target delay step latest_name direct_name laten
   }
   if {[llength $group] && [dict get $direct $net] ne ""} {
     set slack [expr {$target - [dict get $direct $net] - $delay}]
-    set count [expr {int(floor($slack / $step + $::bgs_pad_rounding))}]
+    set count [expr {int($slack / $step)}]
     if {$count > 0} {
       bgs_insert_delay $block $group $count
       incr added $count
@@ -223,80 +207,26 @@ proc bgs_pad_branches {block net target delay step latest_name direct_name laten
   return $added
 }
 
-proc bgs_routed_latencies {} {
-  set rules {}
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      lappend rules [list $net $rule]
-      $net setNonDefaultRule NULL
-    }
-  }
-  source $::env(FASTROUTE_TCL)
-  global_route -congestion_iterations 30 -allow_congestion
-  estimate_parasitics -global_routing
-  set latencies [bgs_sink_latencies]
-  grt::clear_route_guides
-  foreach pair $rules {
-    lassign $pair net rule
-    $net setNonDefaultRule $rule
-  }
-  puts "post_cts: clock arrivals for padding read from a global route ([dict size $latencies] register clock pins, [llength $rules] nets under the trunk rule)"
-  return $latencies
-}
-
 set ::bgs_clock_delay_count 0
 set ::bgs_padding_insts {}
-
-# Keep a free site on each side of a padding buffer. A chain placed at one
-# spot is legalized into a tight stack, and in run r17 one of its nets found
-# no pin access there and shorted to VSS on met1.
-proc bgs_legalize_padding {} {
-  if {[llength $::bgs_padding_insts]} {
-    set_placement_padding -instances [lmap inst $::bgs_padding_insts {$inst getName}] -left 1 -right 1
-  }
-  detailed_placement
-}
-
-# Padding is made in two passes against one target for each clock: the
-# latest register of the clock as the first route gives it. The delay of a
-# padding buffer depends on its place in the chain and its load, so no one
-# step fits them all. In trial p1 (step 0.20 ns), 57 padding buffers
-# sampled at ss with global-route parasitics took 0.17 to 0.55 ns, mean
-# 0.315 ns and median 0.267 ns, and chains overshot: the latest clk
-# registers, 0.21 ns over the target after global routing, sat behind five
-# of them. In trial p2 (step 0.30 ns, one pass) the latest registers met
-# the target, but SRAM clock pins behind shorter chains stayed 0.8 ns
-# early, and skew rose to 0.835 ns. So the first pass takes the larger
-# step, rounds down and leaves branches early rather than late, and the second pass,
-# after the buffers are legalized and the tree routed again, adds a buffer
-# wherever a branch is still early by more than half a step. Padding of
-# one clock adds no delay to the other, so one route serves both clocks.
-set latencies [bgs_routed_latencies]
-set targets [dict create]
-set ::bgs_pad_rounding 0.0
-foreach {clock step} {clk 0.30e-9 hclk 0.30e-9} {
+foreach {clock step} {clk 0.20e-9 hclk 0.20e-9} {
+  estimate_parasitics -placement
+  set latencies [bgs_sink_latencies]
   set root [$block findNet $clock]
   set latest [dict create]
   set direct [dict create]
   set target [bgs_latest_below $root $latencies latest direct]
-  dict set targets $clock $target
   set added [bgs_pad_branches $block $root $target 0.0 $step latest direct $latencies]
   puts [format "post_cts: %s branches padded to %.3f ns with %d buffers" $clock [expr {$target * 1e9}] $added]
 }
-bgs_legalize_padding
-set latencies [bgs_routed_latencies]
-set ::bgs_pad_rounding 0.5
-foreach {clock step} {clk 0.30e-9 hclk 0.30e-9} {
-  set root [$block findNet $clock]
-  set latest [dict create]
-  set direct [dict create]
-  set reached [bgs_latest_below $root $latencies latest direct]
-  set target [dict get $targets $clock]
-  set added [bgs_pad_branches $block $root $target 0.0 $step latest direct $latencies]
-  puts [format "post_cts: %s latest at %.3f ns after the first pass, target %.3f ns, %d buffers added" $clock [expr {$reached * 1e9}] [expr {$target * 1e9}] $added]
+
+# Keep a free site on each side of a padding buffer. A chain placed at one
+# spot is legalized into a tight stack, and in run r17 one of its nets found
+# no pin access there and shorted to VSS on met1.
+if {[llength $::bgs_padding_insts]} {
+  set_placement_padding -instances [lmap inst $::bgs_padding_insts {$inst getName}] -left 1 -right 1
 }
-bgs_legalize_padding
+detailed_placement
 
 # Estimate again for the changed leaf nets
 estimate_parasitics -placement

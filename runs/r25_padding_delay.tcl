@@ -1,5 +1,5 @@
 # Delay of sampled padding buffers (every 25th clock_delay_* cell) at ss with
-# global-route parasitics, as read for record "r25 trials: clock padding
+# global-route parasitics, as read for record "r25: clock padding
 # aimed at a global route". Environment: ODB (a database after global
 # routing), VIEWS (the SRAM Liberty views), SDC (flow/bgs.sdc).
 read_db $::env(ODB)

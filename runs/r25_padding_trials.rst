@@ -1,5 +1,5 @@
-r25 trials: clock padding aimed at a global route
-=================================================
+r25: clock padding aimed at a global route
+==========================================
 
 Run r23 missed the ``clk`` skew limit: ``scripts/check_clock_tree.sh``
 on its final database gave 0.755 ns against 0.7 ns (insertion 3.382 to
@@ -62,11 +62,58 @@ and ``shift`` together)
   (the two routes differ), so the second pass aimed 0.12 ns above the
   latest register then; aiming it at the lower of the two was not tried.
 
-p3 is what 66453ea's ``flow/post_cts.tcl`` does, and closing run r25 is
-built with it. The insertion delay is unchanged by any of the trials
-(4.3 to 4.5 ns at global route): padding only lifts early branches to the
-latest one, and the trunk above the gates is what sets the latest.
+p3 is what 66453ea's ``flow/post_cts.tcl`` does. The change is kept as
+``runs/r25_clock_padding.patch`` (it applies to 2527334); the flow's
+``flow/post_cts.tcl`` is 2527334's again, for the reason below.
 
-Not run on the trials: detailed routing, extraction and sign-off. At
-global route r23's skew read 0.775 ns against 0.755 ns on its final
-database, so the global route's figure is taken as a guide only.
+Closing run r25
+---------------
+
+``make signoff CORES=8 SIGNOFF_ARGS=--record`` in a clean checkout at
+66453ea, on 8 threads, beside run r24 (the same flow without the change,
+record "r24: release 1.0 of both revisions"). The run was stopped by hand
+during the ECO revision's sign-off, after the base revision's verdict.
+
+========================================  ===============  ===============
+Figure, base revision                     r24 (2527334)    r25 (66453ea)
+========================================  ===============  ===============
+Padding buffers, ``clk``                  1,510            876 + 488
+``clk`` skew at global route              0.751 ns         0.522 ns
+``clk`` insertion at global route         4.596 ns         4.525 ns
+``clk`` skew, final (own check)           0.786 ns         0.707 ns
+``clk`` insertion, final (own check)      4.323 ns         4.304 ns
+``clock_skew_ns`` (sign-off)              0.765 ns         0.849 ns
+Port register skew (sign-off, 0.5 ns)     0.223 ns         0.448 ns
+Setup at ss, hold at ff (sign-off)        +0.283, +0.070   +0.328, +0.016
+Sign-off verdict                          SIGNOFF PASS     SIGNOFF FAIL
+                                          (28 passed)      (27 passed,
+                                                           ``electrical``)
+========================================  ===============  ===============
+
+- Sign-off's ``electrical`` check failed at ss in both modes: 36 pins
+  over the slew limit of 1.5 ns, worst ``clock_delay_534/A`` at
+  1.587 ns. They are on ``clk_row1_east_tap1_net``, a ``clkbuf_16`` tap
+  that drives 84 padding buffers and 29 gates over 316 x 310 um, and in
+  r25 also 4 antenna diodes. r24's same tap drives the same 113 loads
+  without diodes and passes. Padding starts a chain at the tap for each
+  head below it, so the taps carry many loads; the flow's repair after
+  routing leaves clock nets alone.
+- The skew at global route did not hold to the final database: 0.522 ns
+  became 0.707 ns. The earliest pins at the end are the SRAM clock pins
+  of banks 1 and 2 behind 14 buffers (3.597 ns final, 4.003 ns at global
+  route): long padding chains lost more delay from the global route to
+  extraction than the unpadded branches, which suggests that the
+  global-route estimate overstates the short nets between padding
+  buffers. This was not measured.
+- Sign-off's own skew figure rose from 0.765 to 0.849 ns, and the port
+  registers' skew from 0.223 to 0.448 ns against 0.5 ns.
+
+The change is therefore not taken: it fails sign-off, and the own check's
+gain (0.786 to 0.707 ns) still misses 0.7 ns. A next attempt would need
+a bound on each tap's load (padding chains shared by the heads of one
+tap, or the tap split), and padding aimed at delays taken from the
+extracted routing of an earlier run, or made on the routed database.
+
+Not run on the trials: detailed routing, extraction and sign-off. Not run
+on r25: the ECO revision's sign-off and own checks, the hand-off views
+and ``signoff run --release``.

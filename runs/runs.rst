@@ -63,6 +63,16 @@ r23   9da66cf  Outline at 46%; sign-off     +0.309    0.00      +0.082    0     
                PASS for bgs, ECO rebuilt
                with 37058c3's routing;
                clock leaf trial
+r24   2527334  Both revisions from one      +0.283    0.00      +0.070    0         0    2.49
+               make signoff with the ABC
+               pass and pin constraints;
+               SIGNOFF PASS for bgs and
+               bgs_eco, recorded; release
+               1.0
+r25   66453ea  Padding aimed at a global    +0.328    0.00      +0.016    0         0    2.49
+               route; sign-off FAIL on
+               electrical (a clock tap);
+               stopped, not taken
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 
 The WNS of r02 and r03 is the flow's report after ``repair_design``, before
@@ -86,11 +96,13 @@ there), ``r10_outline_probe.rst``, ``r11_scan_order.rst``,
 ``r17_bank_pin_trial.rst``, ``r18_trials.rst``, ``r19_closing_run.rst``,
 ``r20_closing_run.rst``, ``r21_closing_run.rst``,
 ``r22_closing_run.rst``, ``r23_closing_run.rst``,
-``r23_clock_leaf_trial.rst``.
+``r23_clock_leaf_trial.rst``, ``r24_closing_run.rst``,
+``r25_padding_trials.rst``.
 r18's area is trial s2_nf's synthesis, and its overflow that of trunk T4's
 global route on r17's placement (the trials at a density of 0.55
 overflowed). r19's
 stages before global routing ran at ab72985. r13's to r17's and r19's WNS
 and hold are sign-off's (setup at ss, hold at ff), and
 their DRC column is the router's count; the kit's KLayout deck found no
-marker in any of them.
+marker in any of them. r24's and r25's WNS and hold are sign-off's too, and their
+DRC column sign-off's count of router violations.
