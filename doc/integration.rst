@@ -219,7 +219,10 @@ Measured figures
 
 Both revisions' figures come from run r24 (release 1.0): sign-off and the
 own checks on each revision's final database, from one ``make signoff``
-in a clean checkout at 2527334.
+in a clean checkout at 2527334. Run r26 built the same commit again with
+the same figures; ``signoff run --release`` passed on both revisions'
+databases of r26, and the hand-off views of release 1.0 were written
+from them.
 
 ============================================  ==========================  ==========================
 Figure                                        Base revision (r24)         ECO revision (r24)

@@ -117,8 +117,12 @@ Release bars and hand-off
 
 ``make handoff`` and ``make eco-handoff`` in the run's checkout wrote
 both revisions' views from r24's databases: ``HANDOFF PASS`` for both.
-``signoff run --release`` on both configurations in the run's checkout,
-after the run, each with its own ``--out``: see the verdict lines below.
+``signoff run --release`` on both configurations was started in the
+run's checkout after the run, each with its own ``--out``, and ended
+without a verdict when the machine that held the checkout stopped; its
+databases were lost with it. Run r26 built the same commit again with the
+same figures, and the release bars ran on its databases (record "r26: run
+r24 built again at 2527334, release bars and hand-off views").
 
 Not run or not clean
 --------------------

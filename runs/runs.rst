@@ -73,6 +73,10 @@ r25   66453ea  Padding aimed at a global    +0.328    0.00      +0.016    0     
                route; sign-off FAIL on
                electrical (a clock tap);
                stopped, not taken
+r26   2527334  r24 built again: same        +0.283    0.00      +0.070    0         0    2.49
+               figures; --release PASS for
+               bgs and bgs_eco; hand-off
+               views
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 
 The WNS of r02 and r03 is the flow's report after ``repair_design``, before
@@ -97,12 +101,12 @@ there), ``r10_outline_probe.rst``, ``r11_scan_order.rst``,
 ``r20_closing_run.rst``, ``r21_closing_run.rst``,
 ``r22_closing_run.rst``, ``r23_closing_run.rst``,
 ``r23_clock_leaf_trial.rst``, ``r24_closing_run.rst``,
-``r25_padding_trials.rst``.
+``r25_padding_trials.rst``, ``r26_release_rebuild.rst``.
 r18's area is trial s2_nf's synthesis, and its overflow that of trunk T4's
 global route on r17's placement (the trials at a density of 0.55
 overflowed). r19's
 stages before global routing ran at ab72985. r13's to r17's and r19's WNS
 and hold are sign-off's (setup at ss, hold at ff), and
 their DRC column is the router's count; the kit's KLayout deck found no
-marker in any of them. r24's and r25's WNS and hold are sign-off's too, and their
+marker in any of them. r24's to r26's WNS and hold are sign-off's too, and their
 DRC column sign-off's count of router violations.

@@ -8,130 +8,144 @@ current frame's background back into the panorama. It is one flat block in
 sky130hd at 78 MHz, with seven SRAM macros, an AXI4 master, a vector input,
 a reference output and an AHB-Lite register slave.
 
-![Layout](runs/r23_layout.png)
+![Layout](runs/r24_layout.png)
 
-The picture is run r23's GDS of the base revision, drawn by
+The picture is run r24's GDS of the base revision, drawn by
 `scripts/gds_picture.py`: the four turned tile banks in a row above the AXI
 strip on the south edge, the sums array and the vector store in the east
 column, and the logic between them.
 
-## Latest run: r23
+## Release 1.0: commit 2527334, runs r24 and r26
 
-Run r23 (`runs/r23_closing_run.rst`) is one `make signoff CORES=8
-SIGNOFF_ARGS=--record` in a clean checkout at 9da66cf on 8 threads, on the
-outline of 46% (core 3,100.86 x 2,067.20 um, die 3,117.42 x 2,083.52 um):
+Run r24 (`runs/r24_closing_run.rst`) is one `make signoff CORES=8
+SIGNOFF_ARGS=--record` in a clean checkout at 2527334 on 8 threads, which
+built both revisions from synthesis, signed both off and ran every own
+check, followed by `make handoff eco-handoff` in the same checkout:
 
 - Base revision: **SIGNOFF PASS** for `bgs`, all 28 checks that apply,
-  with setup +0.309 ns at ss and hold +0.082 ns at ff in both modes, no
+  with setup +0.283 ns at ss and hold +0.070 ns at ff in both modes, no
   slew or load over its limit, DRC, LVS, antenna, `rtl` and `equiv` clean,
-  and the throughput goal met. Utilization is 45.70% (`check_outline.sh`
+  and the throughput goal met. Utilization is 45.28% (`check_outline.sh`
   passes).
-- ECO revision: the ECO's routing stopped in that `make` with a
-  segmentation fault in the router's antenna repair, so the ECO revision
-  was built again in the same checkout with 37058c3's routing script, which
-  places its own diodes, and signed off with `make eco-signoff-run`:
-  **SIGNOFF PASS** for `bgs_eco`, 29 checks, among them `frozen` (clock
-  tree, logic, ports, outline, pins but `ref_*`, the place of every cell,
-  met5 and via4 unchanged), `equiv` against the frozen netlist and
-  `gatesim`, with setup +0.309 ns and hold +0.082 ns under the late
-  budgets. 44 of 82,111 cells were added (36 port buffers and 8 diodes,
-  0.054%), none resized or moved.
+- ECO revision: **SIGNOFF PASS** for `bgs_eco`, 29 checks, among them
+  `frozen` (clock tree, logic, ports, outline, pins but `ref_*`, the place
+  of every cell, met5 and via4 unchanged), `equiv` against the frozen
+  netlist and `gatesim`, with setup +0.283 ns and hold +0.070 ns under the
+  late budgets. 47 of 76,694 cells were added (36 port buffers and 11
+  antenna diodes, 0.061%), none resized or moved.
+- Hand-off views of both revisions from r24's databases: HANDOFF PASS for
+  both.
 
-`signoff run --release` on the base revision in the same checkout, after
-the run, ends with `SIGNOFF PASS bgs: 29 passed; not applicable: lock,
-frozen, rebuilt, levels, faults` (`record` passes against the figures
-that r23 wrote), and on the ECO revision with `SIGNOFF PASS bgs_eco: 30
-passed; not applicable: lock, rebuilt, levels, faults`.
+r24's databases were lost with its machine before `signoff run --release`
+had ended on them. Run r26 (`runs/r26_release_rebuild.rst`) built the
+same commit again on 8 threads and repeated r24 figure for figure
+(sign-off's figures line, the own checks' lines, and the layout picture
+byte for byte). On r26's databases:
 
-The own clock tree check fails on both revisions: `clk` insertion
-4.137 ns against 3.5 ns and skew 0.755 ns against 0.7 ns. The skew met its
-limit in every run from r17 to r22 and is missed on the larger core.
+- `signoff run --release`, in a clean checkout at 44a6188 (the same
+  flow, RTL, scripts and sign-off configurations as 2527334, the
+  `clock_tree` row of `signoff/pending` reworded, and r24's figures in
+  `runs/signoff.csv`):
+  `SIGNOFF PASS bgs: 29 passed` and `SIGNOFF PASS bgs_eco: 30 passed`
+  (not applicable: `lock`, since a clean checkout has no lock beside it,
+  and `frozen` for the base, `rebuilt`, `levels`, `faults`).
+- `make handoff eco-handoff`: HANDOFF PASS for both revisions, each
+  corner's Liberty written in a session of its own.
 
-**Release 1.0 is not marked.** r23 is not one `make signoff` at one
-commit (the ECO revision was rebuilt with a later routing script), and the
-`clk` skew misses its limit without an attempt at it yet. The `clk`
-insertion delay stays a listed miss after four different attempts (see
-Status).
+r26's own `make signoff` did not end clean: it was started without
+`SIGNOFF_ARGS=--record`, so the base's `record` check compared with r23's
+figures, and its ECO sign-off was ended for lack of memory when the base's
+`--release` run was started beside it. The record says so; the verdicts
+above are the ones of record.
 
-The hand-off views of both revisions were built from r23's databases in
-the run's checkout with `make handoff` and `make eco-handoff`
-(HANDOFF PASS for both), each corner's Liberty from sign-off's extraction
-at that corner.
+**Release 1.0 is commit 2527334 (runs r24 and r26).** It meets every
+target of the specification but these, each a listed miss with its
+figure, cause and attempts (rows in `signoff/pending`; see Status):
+
+- `clk` insertion delay 4.323 ns against 3.5 ns (four attempts);
+- `clk` skew 0.786 ns against 0.7 ns (one attempt, run r25);
+- frame pace on the 768 x 128 workload frames, 1.5% over the scaled frame
+  time (met at 1920 x 1088).
+
+Commits after 2527334 change only records and documents: 66453ea changed
+`flow/post_cts.tcl` for run r25, and the next commit took it back, so
+`flow/`, `rtl/`, `eco/` and `scripts/` at the head equal 2527334's.
 
 ## Targets and results
 
-Figures come from run r23 (base revision) unless the row names another
+Figures come from run r24 (base revision) unless the row names another
 run. The runs and their commits are in `runs/runs.rst`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner, setup +0.309 ns | r23 |
-| Hold, every corner | 50 ps uncertainty | met, +0.082 ns at ff (sign-off `slack`) | r23 |
-| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`, r19) | r23, r19 |
+| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner, setup +0.283 ns | r24 |
+| Hold, every corner | 50 ps uncertainty | met, +0.070 ns at ff (sign-off `slack`) | r24 |
+| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`, r19) | r24, r19 |
 | Frame pace at the reference store's rate | both passes within a 30 frames/s frame time | met at 1920 x 1088 (`make pace-1080p`); missed by 1.5% on the 768 x 128 workload frames (`make pace-workload`) | bench, r19 |
-| Cell count | about 37,000 planned, 111,000 ceiling | 62,034 after synthesis without Yosys's ABC pass (sign-off `size` passes); 55,840 with it (trial a1, the flow's setting from 517a271) | r23 |
-| Outline | 1.5:1, 46% utilization, die at most 6,530,000 um2 | die 3,117.42 x 2,083.52 um (6,495,207 um2, goal met); 45.70% of the core (met, `scripts/check_outline.sh`) | r23 |
-| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r23 |
-| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 4.137 ns and 0.755 ns on the final database, both missed (`scripts/check_clock_tree.sh`); `hclk` 2.513 ns, 0.323 ns | r23 |
-| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 128.5 ps, 0.382 ns (sign-off `clocks`) | r23 |
-| Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r23 |
-| LVS, DRC | clean | clean | r23 |
-| Antenna ratio | kit's rules | met | r23 |
-| Slew, capacitance | Liberty's and the SDC's limits | met: worst slew 0.136 ns at ss, largest SRAM output load 17.6 fF against 27.56 fF | r23 |
-| Static IR drop per rail | 2% | 1.082% (17.3 mV), met (sign-off `ir`) | r23 |
-| Power at ss, workload activity | | 138.1 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r23 |
-| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`) | r23 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.67% of lines, 99.43% of branches; 27 of 30 and 15 of 20 | r23 |
-| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r23 |
-| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv`; ECO revision below | r23 |
+| Cell count | about 37,000 planned, 111,000 ceiling | 55,840 after synthesis (sign-off `size` passes) | r24 |
+| Outline | 1.5:1, 46% utilization, die at most 6,530,000 um2 | die 3,117.42 x 2,083.52 um (6,495,207 um2, goal met); 45.28% of the core (met, `scripts/check_outline.sh`) | r24 |
+| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r24 |
+| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 4.323 ns and 0.786 ns on the final database, both missed (`scripts/check_clock_tree.sh`); `hclk` 2.387 ns, 0.215 ns | r24 |
+| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 117.6 ps, 0.223 ns (sign-off `clocks`) | r24 |
+| Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r24 |
+| LVS, DRC | clean | clean | r24 |
+| Antenna ratio | kit's rules | met | r24 |
+| Slew, capacitance | Liberty's and the SDC's limits | met (sign-off `electrical`, 19 of 19) | r24 |
+| Static IR drop per rail | 2% | 1.083% (17.3 mV), met (sign-off `ir`) | r24 |
+| Power at ss, workload activity | | 137.5 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r24 |
+| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`) | r24 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.67% of lines, 99.43% of branches; 27 of 30 and 15 of 20 | r24 |
+| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r24 |
+| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv`; ECO revision below | r24 |
 
-ECO revision, run r23 (rebuilt with 37058c3's routing script):
+ECO revision, run r24:
 
 | Target | Limit | Measured |
 |---|---|---|
 | Sign-off of `bgs_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded in `runs/signoff.csv` |
-| Setup, hold under the late budgets | met | +0.309 ns at ss, +0.082 ns at ff |
-| Standard cells added, resized or moved | at most 3% | 44 of 82,111 (0.054%): 36 port buffers and 8 antenna diodes added, none resized or moved (`scripts/check_eco_share.sh`) |
+| Setup, hold under the late budgets | met | +0.283 ns at ss, +0.070 ns at ff |
+| Standard cells added, resized or moved | at most 3% | 47 of 76,694 (0.061%): 36 port buffers and 11 antenna diodes added, none resized or moved (`scripts/check_eco_share.sh`) |
 | `ref_*` pins | north edge, north-west region | met, x = 230.2 to 391.2 um (`scripts/check_eco_pins.sh`) |
 | Port registers' clock leaves and scan positions | unchanged | met, no register moved (`scripts/check_eco_flops.sh`) |
-| Clock tree on the ECO database | 3.5 ns, 0.7 ns | 4.137 ns and 0.755 ns, both missed (the base revision's tree) |
-| Utilization, scan shift on the ECO database | 45% to 47%; every chain | 45.71%, met (`scripts/check_outline.sh`, `scripts/scan_shift.sh`) |
+| Clock tree on the ECO database | 3.5 ns, 0.7 ns | 4.323 ns and 0.786 ns, both missed (the base revision's tree) |
+| Utilization, scan shift on the ECO database | 45% to 47%; every chain | met (`scripts/check_outline.sh`, `scripts/scan_shift.sh`) |
 
 ## Status
 
-The base revision is signed off by the sign-off command on the outline of
-46% (run r23). What stays open, each with its row in `signoff/pending`
-(figure, cause and attempts):
+Both revisions are signed off by the sign-off command (runs r24 and r26,
+release 1.0). What stays open, each with its row in `signoff/pending` (figure,
+cause and attempts):
 
-- Clock tree: 4.137 ns of `clk` insertion against 3.5 ns, and 0.755 ns of
+- Clock tree: 4.323 ns of `clk` insertion against 3.5 ns, and 0.786 ns of
   skew against 0.7 ns. Four attempts missed the insertion limit: three
   trunks (trials r18), taps with fewer heads (r22's trial, 0.13 ns), and
   the project's own leaves below the gates (record "r23 trial: clock
-  leaves built below the gates", 4.017 to 4.274 ns at global route against
-  the builder's 4.504 ns, not taken because 64 to 76 clock pins slewed
-  over 150 ps). The trunk takes 2.6 to 3.2 ns against its budget of
-  2.2 ns, and padding aims at placement estimates and left the padded
-  branches up to 0.5 ns late after routing, which also sets the skew.
+  leaves built below the gates", not taken because 64 to 76 clock pins
+  slewed over 150 ps). The trunk takes 2.6 to 3.2 ns against its budget of
+  2.2 ns. One attempt missed the skew limit: padding aimed at a global
+  route in two passes (record "r25: clock padding aimed at a global
+  route"), 0.500 ns at global route on r23's placement but 0.707 ns on run
+  r25's final database, where sign-off failed on one clock tap's slew, so
+  it was not taken (its patch is kept beside the record).
 - Frame pace on the 768 x 128 workload frames: 1.5% over the scaled frame
   time (met at 1920 x 1088).
-
-Changed after r23 and not yet in a closing run: the pin constraints of
-1991fa2 (in r23 the hand moves of `clk` and the vector pins did not hold),
-Yosys's ABC pass (517a271, `rtl` and `equiv` pass on trial a1's final
-netlist, sign-off timing not run on it) and the ECO's own diodes
-(37058c3, used for r23's ECO revision).
 
 Known weaknesses, without a pending row:
 
 - Eight mutants survive the bench. `doc/testbench.rst` gives, for each,
   why no port shows it (six of them) or that no run moved a port (93 and
   110), from port traces over 17 runs.
+- Clock taps drive up to 113 loads (padding chains start at the tap for
+  each head below it), and 72 clock pins of r24 slew up to 1.23 ns at ss
+  in the flow's extraction against 1.5 ns. The flow's repair after routing
+  leaves clock nets alone; in r25 four antenna diodes took one tap over
+  the limit.
 - The ECO's own timing misses the wire parasitics of 157 lane nets whose
   names differ between sign-off's SPEF and the flow's database (none on a
   port path; "Specification of bgs", section Late change). Sign-off times the ECO
   revision with its own extraction.
 - The ECO's diode script puts one diode beside each gate pin of a net over
-  the ratio in each round; it has served on r23's 8 nets only.
+  the ratio in each round; it has served on r23's 8 nets and r24's 11.
 
 `doc/integration.rst` gives both revisions' figures and says which
 revision fits which top level.
