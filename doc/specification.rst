@@ -874,16 +874,22 @@ these steps:
    eco`` runs ``signoff run signoff/bgs.toml --only parasitics`` first).
    They stand for every net except those whose pins moved, which are
    estimated from placement (``eco/drop_nets.awk`` drops them from the
-   SPEF). A known gap: sign-off's SPEF names match sign-off's copy of the
-   database, not the flow's, which escapes a ``/`` inside a net name. Read
-   against the flow's database, the 157 nets of the lanes' compress
-   functions, whose Yosys names hold the source file's path (``rtl/bgs_lane.v``), are not found
-   (STA-1650 in ``build/eco/eco.log``, run r21) and have no wire
-   parasitics in the ECO's own timing. None of them lies on a path from an
-   AXI read input or ``ref_ready``, or to a ``ref_*`` output (OpenSTA,
-   each net's driver pin, on run r21's base database with
-   ``eco/bgs_eco.sdc``), and sign-off extracts and times the ECO revision on
-   its own, so the verdict does not rest on this timing.
+   SPEF). The SPEF writer drops the backslash of a slash that is part of
+   a net name, and the reader then cannot find a name that also holds a
+   hierarchy slash: the 156 nets of the lanes' compress functions, whose
+   Yosys names hold the source file's path (``rtl/bgs_lane.v``), had no
+   wire parasitics in the ECO's own timing up to release 1.0.
+   ``eco/spef_names.tcl`` reads each corner from a copy that spells those
+   names as the database does, and the ECO stops if any driver on a routed
+   net is left without parasitics. On run r26's base the unannotated
+   drivers on routed nets fell from 156 to 0 at both corners, and the ECO's
+   slacks and edits were unchanged, since none of those nets lies on a port
+   path. The nets whose pins moved are read with no wire once the kept SPEF
+   is read over the placement estimate, so the ECO's own figures for the
+   72 changed nets are optimistic (``ref_data[0]``: 2.630 ns against
+   2.625 ns with its extracted wire on r26's base). Sign-off extracts and
+   times the ECO revision on its own, so the verdict does not rest on this
+   timing.
 #. ``repair_timing`` (0.2 ns setup margin, no buffer removal, no cloning,
    none of the platform's unused cells) works on the new budgets.
    Registers, clock nets and clock cells are marked dont_touch, so the

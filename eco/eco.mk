@@ -79,4 +79,5 @@ eco-handoff:
 	BGS_VIEWS=$(BUILD)/views scripts/handoff.sh $(ECO_RESULTS) eco/bgs_eco.sdc $(BUILD)/handoff_eco \
 	  $(BUILD)/handoff_eco_signoff
 	mkdir -p $(BUILD)/handoff_eco/eco
-	cp eco/eco.tcl eco/eco_route.tcl eco/drop_nets.awk eco/bgs_eco.sdc eco/eco.mk $(BUILD)/handoff_eco/eco/
+	cp eco/eco.tcl eco/spef_names.tcl eco/eco_route.tcl eco/drop_nets.awk eco/bgs_eco.sdc eco/eco.mk \
+	  $(BUILD)/handoff_eco/eco/

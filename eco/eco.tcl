@@ -47,12 +47,17 @@ set_dont_use $::env(BGS_DONT_USE)
 # Read sign-off's parasitics of the base, slow with maximum RC and fast
 # with minimum RC. With the flow's single SPEF for both corners, an AXI read
 # path that the ECO saw at +0.311 ns missed setup by 0.022 ns in sign-off.
+# Each SPEF is read from a copy that spells names as the database does, and
+# the ECO stops if a routed net is left without parasitics.
 set parasitics $::env(BGS_BASE_PARASITICS)
-set spef(slow) $parasitics/ss_100C_1v60.spef
-set spef(fast) $parasitics/ff_n40C_1v95.spef
-foreach corner {slow fast} {
-  eco_step "reading $spef($corner)"
+source eco/spef_names.tcl
+set spef_names [escaped_slash_names]
+foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
+  set spef($corner) $work/base_$file
+  set changed [copy_spef_with_db_names $spef_names $parasitics/$file $spef($corner)]
+  eco_step "reading $parasitics/$file, $changed names spelled as in the database"
   read_spef -corner $corner $spef($corner)
+  check_parasitics $corner
 }
 
 # Report the port paths under the new budgets

@@ -140,10 +140,12 @@ Known weaknesses, without a pending row:
   in the flow's extraction against 1.5 ns. The flow's repair after routing
   leaves clock nets alone; in r25 four antenna diodes took one tap over
   the limit.
-- The ECO's own timing misses the wire parasitics of 157 lane nets whose
-  names differ between sign-off's SPEF and the flow's database (none on a
-  port path; "Specification of bgs", section Late change). Sign-off times the ECO
-  revision with its own extraction.
+- In release 1.0 the ECO's own timing misses the wire parasitics of 156
+  lane nets whose names differ between sign-off's SPEF and the flow's
+  database (none on a port path). The ECO now reads them and stops if a
+  routed net has none (0 left on r26's base). It still times the 72 nets
+  whose pins move without their wire ("Specification of bgs", section
+  Late change). Sign-off times the ECO revision with its own extraction.
 - The ECO's diode script puts one diode beside each gate pin of a net over
   the ratio in each round; it has served on r23's 8 nets and r24's 11.
 
