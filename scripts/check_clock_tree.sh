@@ -77,4 +77,15 @@ else
   rm -f $logs/open_macro_clock.odb
 fi
 
+# Plant an inverter before one register
+BGS_ODB=$odb BGS_FAULT_ODB=$logs/odd_inversion.odb \
+  openroad -exit -no_init -threads 2 scripts/faults/odd_inversion.tcl > $logs/odd_inversion_write.log 2>&1
+if [ $? -ne 0 ]; then
+  echo "check_clock_tree: could not write the odd inversion fault, see $logs/odd_inversion_write.log"
+  status=1
+else
+  expect_failure odd_inversion "odd number of inversions" BGS_ODB=$logs/odd_inversion.odb ${spef:+BGS_SPEF=$spef}
+  rm -f $logs/odd_inversion.odb
+fi
+
 exit $status

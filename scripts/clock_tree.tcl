@@ -106,7 +106,7 @@ proc clock_source {net} {
 proc trace_driver {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
-      return [dict create port [$bterm getName] gates 0 buffers 0]
+      return [dict create port [$bterm getName] gates 0 buffers 0 inversions 0]
     }
   }
   set drivers {}
@@ -143,6 +143,9 @@ proc trace_driver {net} {
     return $result
   }
   dict incr result $kind
+  if {[regexp {__(clkinv|clkinvlp|inv)_[0-9]+$} $master]} {
+    dict incr result inversions
+  }
   return $result
 }
 
@@ -207,6 +210,9 @@ dict for {iterm pin} $sinks {
   }
   if {[dict get $source gates] > 1} {
     problem "R9: registers behind more than one clock gate" "$name behind [dict get $source gates]"
+  }
+  if {[dict get $source inversions] % 2} {
+    problem "clock pins behind an odd number of inversions" "$name behind [dict get $source inversions]"
   }
   if {[dict get $source buffers] == 0} {
     problem "tree not built: clock pins with no buffer after the port" $name
