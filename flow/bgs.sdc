@@ -58,6 +58,11 @@ set_load 0.010 [all_outputs]
 # run-time views drop it and the library's 1.5 ns is set here for every pin
 set_max_transition 1.5 [current_design]
 
+# Clock nets are held to half of the library's limit, so that antenna
+# diodes added after repair stay inside it ("Specification of bgs", section
+# "Clock tree")
+set_max_transition -clock_path 0.75 [get_clocks {clk hclk}]
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]

@@ -79,13 +79,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # Clock tree and repair
-# flow/pre_cts.tcl buffers each clock at its pin, places every clock gate at
-# its registers with a copy for each group that lies apart, and builds the
-# trunk of flow/clock_trunk.tcl down to the gates and to a buffer for each
-# group of ungated registers. The builder works only below those (-clk_nets),
-# with clkbuf_16 throughout. flow/post_cts.tcl splits wide leaves, pads what
-# the structure leaves unbalanced, and gives the trunk its double width and
-# spacing rule after repair, so the builder applies none.
+# flow/pre_cts.tcl drives clk from a clkinv_16 at its pin and hclk from a
+# clkbuf_16, and copies every clock gate for each leaf of its registers.
+# clk gets the matched inverter tree of flow/clock_matched.tcl down to the
+# gates and head buffers and the leaves of flow/clock_leaf.tcl below them.
+# hclk keeps the trunk of flow/clock_trunk.tcl, and the builder works only
+# below its heads (-clk_nets), with clkbuf_16 throughout. flow/post_cts.tcl
+# pads what the structure leaves unbalanced and gives the tree its double
+# width and spacing rule after repair, so the builder applies none.
 export PRE_CTS_TCL = $(BGS_FLOW)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 \
   -sink_clustering_max_diameter 100 -root_buf sky130_fd_sc_hd__clkbuf_16 \

@@ -131,6 +131,8 @@ proc bgs_branch_net {iterm} {
   set master [[$inst getMaster] getName]
   if {[regexp {__(clkbuf|buf)_[0-9]+$} $master]} {
     set below [[$inst findITerm X] getNet]
+  } elseif {[regexp {__clkinv_[0-9]+$} $master]} {
+    set below [[$inst findITerm Y] getNet]
   } elseif {[regexp {__s?dlclkp_[0-9]+$} $master]} {
     set below [[$inst findITerm GCLK] getNet]
   } else {
@@ -143,13 +145,17 @@ proc bgs_branch_net {iterm} {
 }
 
 # Delay buffers in front of a group of load pins on one net. The last one
-# drives the group, so it is a clkbuf_8 where the group has several pins.
+# drives the group, so it is a clkbuf_8 where the group has several pins or
+# the pin is a tree inverter's (0.038 pF), which a clkbuf_2 drove so slowly
+# in a trial of the matched tree that padded branches ended 0.5 ns late.
 proc bgs_insert_delay {block iterms count} {
   lassign [bgs_mean_xy $iterms] x y
   set net [[lindex $iterms 0] getNet]
+  set first_master [[[[lindex $iterms 0] getInst] getMaster] getName]
+  set strong [expr {[llength $iterms] > 1 || [string match "*clkinv*" $first_master]}]
   for {set index 0} {$index < $count} {incr index} {
     set size 2
-    if {$index == $count - 1 && [llength $iterms] > 1} {
+    if {$index == $count - 1 && $strong} {
       set size 8
     }
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
@@ -187,7 +193,7 @@ proc bgs_pad_branches {block net target delay step latest_name direct_name laten
     }
     if {![dict exists $latest $below] || [dict get $latest $below] eq ""} continue
     set slack [expr {$target - [dict get $latest $below] - $delay}]
-    set count [expr {int($slack / $step)}]
+    set count [expr {int(floor($slack / $step + $::bgs_pad_rounding))}]
     if {$count > 0} {
       bgs_insert_delay $block [list $iterm] $count
       incr added $count
@@ -198,7 +204,7 @@ proc bgs_pad_branches {block net target delay step latest_name direct_name laten
   }
   if {[llength $group] && [dict get $direct $net] ne ""} {
     set slack [expr {$target - [dict get $direct $net] - $delay}]
-    set count [expr {int($slack / $step)}]
+    set count [expr {int(floor($slack / $step + $::bgs_pad_rounding))}]
     if {$count > 0} {
       bgs_insert_delay $block $group $count
       incr added $count
@@ -207,26 +213,80 @@ proc bgs_pad_branches {block net target delay step latest_name direct_name laten
   return $added
 }
 
-set ::bgs_clock_delay_count 0
-set ::bgs_padding_insts {}
-foreach {clock step} {clk 0.20e-9 hclk 0.20e-9} {
-  estimate_parasitics -placement
+# Estimate clock wires as the trunk rule routes them. The platform's clock
+# wire (met3 at minimum width, 0.215 fF/um) read 0.280 pF on a trunk net that
+# routed at 0.189 pF in run r26, and the routed wide-rule clock nets measure
+# 0.154 to 0.173 fF/um and 0.078 ohm/um.
+set_wire_rc -clock -resistance 7.83e-05 -capacitance 1.73e-04
+
+# Read the clock arrivals from a global route of the placed tree, and clear
+# it again: the flow's global route step routes the padded and repaired tree
+# anew. The trunk rule is off for this route, as in that step's first pass.
+proc bgs_routed_latencies {} {
+  set rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
   set latencies [bgs_sink_latencies]
-  set root [$block findNet $clock]
-  set latest [dict create]
-  set direct [dict create]
-  set target [bgs_latest_below $root $latencies latest direct]
-  set added [bgs_pad_branches $block $root $target 0.0 $step latest direct $latencies]
-  puts [format "post_cts: %s branches padded to %.3f ns with %d buffers" $clock [expr {$target * 1e9}] $added]
+  grt::clear_route_guides
+  foreach pair $rules {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+  }
+  puts "post_cts: clock arrivals for padding read from a global route ([dict size $latencies] register clock pins)"
+  return $latencies
 }
 
 # Keep a free site on each side of a padding buffer. A chain placed at one
 # spot is legalized into a tight stack, and in run r17 one of its nets found
 # no pin access there and shorted to VSS on met1.
-if {[llength $::bgs_padding_insts]} {
-  set_placement_padding -instances [lmap inst $::bgs_padding_insts {$inst getName}] -left 1 -right 1
+proc bgs_legalize_padding {} {
+  if {[llength $::bgs_padding_insts]} {
+    set_placement_padding -instances [lmap inst $::bgs_padding_insts {$inst getName}] -left 1 -right 1
+  }
+  detailed_placement
 }
-detailed_placement
+
+# Pad in two passes against one target a clock, the latest register of the
+# clock after the first route. A padding buffer took 0.17 to 0.55 ns in
+# run r25's trials, so the first pass rounds down and leaves branches early,
+# and the second, after the buffers are legalized and routed, adds a buffer
+# wherever a branch is still early by more than half a step.
+set ::bgs_clock_delay_count 0
+set ::bgs_padding_insts {}
+set targets [dict create]
+set ::bgs_pad_rounding 0.0
+set latencies [bgs_routed_latencies]
+foreach {clock step} {clk 0.30e-9 hclk 0.30e-9} {
+  set root [$block findNet $clock]
+  set latest [dict create]
+  set direct [dict create]
+  set target [bgs_latest_below $root $latencies latest direct]
+  dict set targets $clock $target
+  set added [bgs_pad_branches $block $root $target 0.0 $step latest direct $latencies]
+  puts [format "post_cts: %s branches padded towards %.3f ns with %d buffers" $clock [expr {$target * 1e9}] $added]
+}
+bgs_legalize_padding
+set latencies [bgs_routed_latencies]
+set ::bgs_pad_rounding 0.5
+foreach {clock step} {clk 0.30e-9 hclk 0.30e-9} {
+  set root [$block findNet $clock]
+  set latest [dict create]
+  set direct [dict create]
+  set reached [bgs_latest_below $root $latencies latest direct]
+  set target [dict get $targets $clock]
+  set added [bgs_pad_branches $block $root $target 0.0 $step latest direct $latencies]
+  puts [format "post_cts: %s latest at %.3f ns after the first pass, target %.3f ns, %d buffers added" \
+    $clock [expr {$reached * 1e9}] [expr {$target * 1e9}] $added]
+}
+bgs_legalize_padding
 
 # Estimate again for the changed leaf nets
 estimate_parasitics -placement
@@ -234,6 +294,11 @@ estimate_parasitics -placement
 # Port budgets count from the mean clock arrival once the tree is built
 set ::clock_tree_built 1
 read_sdc $::env(BGS_SDC)
+
+# Buffer the enable and test enable nets, which fan out to every copy of
+# their gate. The placement step buffered them before the copies existed,
+# and in a trial of the matched tree an and2_1 drove 259 gates in 22.6 ns.
+repair_design_helper
 repair_timing_helper
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # Buffer each clock at its pin. The port's own driver would otherwise drive
 # the wire to the middle of the die (0.76 ns at the slow corner in run r15).
-proc bgs_pin_buffer {clock} {
+proc bgs_pin_buffer {clock master output} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port_net [$block findNet $clock]
@@ -16,9 +16,9 @@ proc bgs_pin_buffer {clock} {
   foreach iterm [$port_net getITerms] {
     $iterm connect $root_net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkbuf_pin_$clock]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_pin_$clock]
   [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $root_net
+  [$buffer findITerm $output] connect $root_net
   set pin_box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
   set core [$block getCoreArea]
   set x [expr {min([$pin_box xMin], [$core xMax] - [[$buffer getMaster] getWidth])}]
@@ -33,15 +33,18 @@ proc bgs_pin_buffer {clock} {
 }
 
 source $::env(BGS_FLOW)/clock_trunk.tcl
-set clk_root [bgs_pin_buffer clk]
-set hclk_root [bgs_pin_buffer hclk]
+source $::env(BGS_FLOW)/clock_matched.tcl
+source $::env(BGS_FLOW)/clock_leaf.tcl
+set clk_root [bgs_pin_buffer clk sky130_fd_sc_hd__clkinv_16 Y]
+set hclk_root [bgs_pin_buffer hclk sky130_fd_sc_hd__clkbuf_16 X]
 
-# Place each clock gate at the centre of its registers. A gate whose
-# registers spread wider than gate_span gets a copy for each group of them,
-# each at its group, because one gate cannot drive a leaf tree of 1.2 mm
-# within the leaf budget (run r17: 1.84 ns below the mapper's run gate).
-set gate_span 250.0
-set gate_size 250
+# Place each clock gate at the centre of its registers, with a copy for
+# each leaf of them, so that a gate drives one leaf buffer beside it. An
+# sdlclkp_4 that drove the leaf buffers of 120 registers over 200 um took
+# 0.79 ns at the slow corner in a trial of the matched tree, and its leaf
+# buffers another 0.53 ns behind its 0.65 ns slew.
+set gate_span $::bgs_leaf_span
+set gate_size $::bgs_leaf_size
 set gates 0
 set copies 0
 foreach inst [$block getInsts] {
@@ -77,13 +80,20 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: $gates clock gates placed at their registers, $copies copies added"
 
-# Trunks from the pin buffers to the gates and register groups
+# Build the matched tree and the leaves of clk, and the trunk of hclk
 bgs_keepouts
-bgs_build_trunk clk $clk_root
+set ::bgs_leaf_heads {}
+bgs_build_matched_tree clk $clk_root
+bgs_build_leaves
 bgs_build_trunk hclk $hclk_root
 
-# The builder works only below the gates and the group buffers, each net on
-# its own. flow/post_cts.tcl evens out what the structure leaves.
+# The builder works only below the gates and group buffers of hclk, each net
+# on its own. flow/post_cts.tcl evens out what the structure leaves.
+# Keep the stock step from cloning the tree's inverters for each load
+proc repair_clock_inverters {args} {
+  puts "pre_cts: the clock tree's inverters are kept as built"
+}
+
 set clock_nets [lmap net $::bgs_head_nets {$net getName}]
 puts "pre_cts: [llength $clock_nets] leaf nets for the tree builder"
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $clock_nets " "]]]
