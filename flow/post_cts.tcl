@@ -288,6 +288,69 @@ foreach {clock step} {clk 0.30e-9 hclk 0.30e-9} {
 }
 bgs_legalize_padding
 
+# Slow the taps that the padding leaves early with a smaller inverter, aimed
+# at the same target. Its steps are 0.03 to 0.24 ns at a tap's load, against
+# a padding buffer's 0.2 to 0.3 ns, so the residue of up to half a step that
+# the second pass leaves closes.
+# clkinv_1 is left out, because at a tap's load it would slew over the
+# clock transition limit.
+set ::bgs_tap_models {
+  16 {0.113 0.875}
+  8 {0.111 1.453}
+  4 {0.112 2.601}
+  2 {0.121 4.519}
+}
+
+proc bgs_slow_taps {target latencies} {
+  set slowed 0
+  foreach net $::bgs_tap_nets {
+    set latest [dict create]
+    set direct [dict create]
+    set reached [bgs_latest_below $net $latencies latest direct]
+    if {$reached eq ""} continue
+    set early [expr {($target - $reached) * 1e9}]
+    if {$early < 0.03} continue
+
+    # Take the tap's load from its own delay
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    regexp {clkinv_([0-9]+)$} [[$driver getMaster] getName] -> size
+    set name [$driver getName]
+    set rise [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name/Y] vertices] 0] rise max]
+    set fall [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name/A] vertices] 0] fall max]
+    if {$rise eq "NULL" || $fall eq "NULL"} continue
+    set delay [expr {([$rise arrival] - [$fall arrival]) * 1e9}]
+    lassign [dict get $::bgs_tap_models $size] a b
+    set load [expr {max(0.005, ($delay - $a) / $b)}]
+
+    # Choose the smallest inverter that adds no more than the tap lacks
+    set chosen $size
+    dict for {candidate model} $::bgs_tap_models {
+      lassign $model candidate_a candidate_b
+      if {$candidate < $size && $candidate_a + $candidate_b * $load - $delay <= $early + 0.02} {
+        set chosen $candidate
+      }
+    }
+    if {$chosen != $size} {
+      $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_$chosen]
+      incr slowed
+    }
+  }
+  return $slowed
+}
+
+set latencies [bgs_routed_latencies]
+set root [$block findNet clk]
+set latest [dict create]
+set direct [dict create]
+set reached [bgs_latest_below $root $latencies latest direct]
+set slowed [bgs_slow_taps [dict get $targets clk] $latencies]
+puts [format "post_cts: clk latest at %.3f ns after the second pass, %d taps slowed" [expr {$reached * 1e9}] $slowed]
+detailed_placement
+
 # Estimate again for the changed leaf nets
 estimate_parasitics -placement
 
