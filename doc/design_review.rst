@@ -268,3 +268,72 @@ before its RTL was written. The review found the following cases.
      - "Interface of bgs", section "AXI4 master", gives the read issuing
        capability and the latency that the stream buffer covers.
      - The AXI unit bench checks the bursts in flight in every cycle.
+
+Clock tree for release 1.1
+--------------------------
+
+Release 1.0 missed both ``clk`` limits, and the plan's tree for release 1.1
+was reviewed against release 1.0's databases (C1 to C5). The measured
+figures come from record r27 (release 1.0's tree, traced on run r26's
+databases), the trials of record r28 on r26's placement, and run r28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A skew aim of 0.55 ns at global routing, with the quoted 0.2 ns of
+       growth to the final database, ends over 0.7 ns. Release 1.0 was
+       about 0.59 ns at global routing and ended at 0.786 ns.
+     - High
+     - The growth was measured on release 1.0's databases. From global
+       routing to the final database its insertion delay fell by 0.077 ns
+       (sign-off's extraction) to 0.273 ns (the flow's), and its skew grew
+       by 0.035 to 0.052 ns. The aims are 3.5 ns less that growth and
+       0.05 ns for the insertion delay, and 0.45 ns of skew.
+     - Record r27, table 2, and the trials of record r28 at global
+       routing. Trial m5, which run r28 builds, was at 3.432 ns and
+       0.511 ns there, inside the insertion aim and outside the skew aim.
+   * - C2
+     - A tree of matched branches with single inverter stages misses the
+       2.2 ns trunk budget.
+     - Medium
+     - Each arm has an inverter of its own at its junction, sized from
+       ``clkinv_4`` to ``clkinv_16``, with a repeater halfway on the level
+       whose arms exceed 1,000 um. Inverters in parallel were not used,
+       because OpenSTA times tied outputs as separate drivers (record r27),
+       so sign-off would not see their gain.
+     - The stage trace of trial m5 in record r28. The trunk with its
+       padding takes up to 2.834 ns at global routing, and gate and leaf
+       take 0.450 and 0.391 ns against 0.5 ns each.
+   * - C3
+     - Moving the ``ref_*`` registers toward the pin gains nothing and
+       stretches their leaf in the ECO.
+     - Medium
+     - The ECO moves no register. The plan's placement of the ``ref_*``
+       registers in the north-west corner is not built: placement leaves
+       them at x 2,075 to 2,370 um and y 552 to 696 um, and the ECO drives
+       the north pins from their port buffers.
+     - Open. The ECO revision's sign-off and ``scripts/check_eco_flops.sh``
+       cover the ECO as it stands.
+   * - C4
+     - An ideal H-tree puts junctions and taps over the SRAMs.
+     - Medium
+     - Junctions and taps stand at the centre of their heads, which lie on
+       the register area, and every tree cell is moved to a free spot off
+       the macros' halos and the met4 straps before legalization.
+     - The layout picture of run r28 and ``scripts/check_floorplan.sh``.
+   * - C5
+     - The top splits leave about 2.4 ns of unshared clock path on paths
+       across them.
+     - Medium
+     - The heads are halved by place, so units that stand together share
+       their branches down to the junction that splits them. The root's
+       split is not placed by unit.
+     - Setup and hold after the tree step and at sign-off, with the worst
+       paths' common clock path, in record r28.

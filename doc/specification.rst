@@ -589,115 +589,103 @@ been measured.
 Clock tree
 ----------
 
-The tree starts at ``clk`` on the south edge, and the flow builds its trunk
-itself. A ``clkbuf_16`` at the pin drives a spine that runs north through
-the channel between the third and fourth tile banks, which is the course
-nearest the middle of the clock's loads that no macro blocks. From the
-spine, a rib runs east and a rib runs west in every 300 um row of the die.
-A rib runs at the row's centre where no macro stands in its way, and
-otherwise beside the macro, on the free course nearest its loads. Spine and
-ribs are ``clkbuf_16`` lines with a repeater every 1,200 um, and a tap
-buffer on the rib drives the loads within each 300 um of it. The trunk's
-loads, called heads below, are:
+``clk`` enters on the south edge at (1,458, 0) um, in the channel between
+the third and fourth tile banks, and drives a tree of clock inverters that
+the flow builds itself (``flow/clock_matched.tcl``). Every register and
+SRAM clock pin sees the same structure:
 
-- every clock gate, placed at the centre of its registers. A gate whose
-  registers spread over more than 250 um, or that clocks more than 250 of
-  them, gets a copy for each group of its registers that fits, placed at
-  that group. Each copy shares the gate's clock, enable and test enable.
-- a ``clkbuf_4`` for each group of ungated registers, at most 200 um across
-  and 150 registers, which stands in the tree where a gate would.
-- a ``clkbuf_4`` at each of the 14 SRAM clock pins.
+#. a ``clkinv_16`` at the pin and the spine up the channel to the root at
+   the centre of the heads,
+#. one inverter for each arm of the tree, the same number to every tap,
+#. a head: a copy of its clock gate, or a ``clkbuf_4`` for ungated
+   registers and for each SRAM clock pin,
+#. a leaf buffer at its registers (``flow/clock_leaf.tcl``), a
+   ``clkbuf_8`` for up to 8 registers and a ``clkbuf_16`` for up to 16.
 
-On the trial tree below, the 162 gates of the netlist became 519 with
-their copies, and the ungated registers formed 123 groups. The tree builder
-then works only below the heads (``-clk_nets``). Below a tap, a register
-sees its gate or group buffer, the builder's root buffer and a leaf buffer,
-and on some paths a split leaf or an extra level of the builder. The check
-counts at most four buffers below a gate, one more than planned. Wide leaves are split, the residue is padded with
-``clkbuf_2`` chains, and the trunk's nets get a rule of double width and
-spacing on met3 and met4 after timing repair. ``hclk`` is built the same way
-from its pin on the north edge. The steps are in ``flow/pre_cts.tcl``,
-``flow/clock_trunk.tcl`` and ``flow/post_cts.tcl``.
+A leaf holds at most 16 registers within 120 um, and every clock gate is
+copied for each leaf of its registers and placed at it, so that a gate
+drives one leaf buffer beside it. The 186 gates of the netlist get 2,106
+copies, 2,146 gates in all on ``clk``, and its ungated registers form 232
+leaves. A trial with gates
+that drove the leaf buffers of up to 120 registers over 200 um took
+0.79 ns in the gate and 0.53 ns in the leaf behind the gate's 0.65 ns slew.
+The copies share their gate's enable and test enable, whose nets are
+buffered again after the tree step.
 
-The shape is found from the database at every run: the heads' spread sets
-the spine's course and the rows, the macros' outlines move spine and ribs
-off the SRAMs, which block met1 to met4, and the met4 supply straps keep
-tree buffers from under their via stacks. A padding net of run r17 was
-shorted to VSS on met1 where a chain of eight padding buffers and a tree
-buffer had been legalized into a tight stack under a VSS strap, and the
-router found no access to one of their pins. Padding buffers are therefore
-placed off the strap columns and keep a free site on each side. On the
-trial tree no padding buffer has a neighbour flush beside it (run r17: 1,473
-of 1,772), and 51 of 954 still end under a strap after legalization (run
-r17: 461).
+The 2,392 heads are halved by count across the longer side of their box
+until each tap holds at most 8 of them (9 halvings, 512 taps). Junctions
+join four branches, two at the root when the count of halvings is odd, so
+that every tap lies at the same depth, and each stands at the centre of its
+heads. A junction has one inverter for each of its arms, so that every
+clock net has a single driver: OpenSTA times inverters with tied outputs
+as separate drivers (record r27), and sign-off would see a doubled stage as
+slow as a single one. With the spine's repeater and the pin inverter,
+every head sees 8 inversions, an even number, and
+``scripts/check_clock_tree.sh`` fails on any clock pin that sees an odd
+number.
 
-The figures below are those of the trial tree built on run r17's placed
-database, measured by ``scripts/check_clock_tree.sh`` after the tree step
-with placement parasitics. The parts are those of the latest path before
-padding, which runs to the core-side configuration registers
-(``u_regs/u_core``) north of the die's centre.
+The spans come from the stage delays of record r27, measured at the slow
+corner on the trunk rule (met3 and met4 at double width and spacing,
+0.078 ohm/um, 0.154 to 0.173 fF/um routed). A ``clkinv_16`` drives
+1,000 um and the next stage in 0.256 ns with 0.195 ns of slew and 1,500 um
+in 0.309 ns, where a ``clkbuf_16`` takes 0.422 and 0.487 ns. A level of
+the tree whose longest arm exceeds 1,000 um gets a repeater halfway along
+every one of its arms, which on the die is the level below the root's
+children (arms up to 1,227 um). The spine gets a repeater at least every
+1,000 um and one more where the inversions would be odd.
 
-================================  ===========  ===============
-Part of the path, slow corner     Budget (ns)  Trial tree (ns)
-================================  ===========  ===============
-Trunk, pin to gate                2.2          2.67
-Clock gate                        0.5          0.33
-Leaf below the gate               0.5          1.03
-Insertion delay, limit            3.5          4.285 (missed)
-Skew, limit                       0.7          0.611
-================================  ===========  ===============
+The tree is balanced by structure, and the rest by size and padding.
+Each arm's inverter is the weakest of ``clkinv_16``, ``_8`` and ``_4``
+whose delay stays within that of the slowest ``clkinv_16`` arm of its
+level, from a fit of the Liberty tables at 0.25 ns input slew (delay =
+0.113 + 0.875 C ns for ``clkinv_16``, C in pF, 1.453 C for ``_8`` and
+2.601 C for ``_4``), so that short arms are slowed towards long ones. On
+the trial placement this took the skew at global route from 0.649 to
+0.511 ns. ``flow/post_cts.tcl`` then reads the clock arrivals from a
+global route of the placed tree and pads in two passes against one target,
+the latest register of the clock. The first pass rounds the number of
+``clkbuf_2`` down at 0.30 ns a buffer, and the second, after a second
+route, adds one where a branch is still early by more than half of that.
+A chain in front of a tree inverter ends in a ``clkbuf_8``, because a
+``clkbuf_2`` drove the inverter's 0.038 pF so slowly that padded branches
+ended 0.5 ns late in a trial.
 
-Run r17's tree had 6.14 ns of insertion delay on the same placement, so the
-trunk saves 1.9 ns. Padding raised the latest register from 4.03 to
-4.285 ns, because its chains load the taps that also feed the latest
-branch. With parasitics from global routing the tree measures 4.253 ns and
-0.593 ns, the global route has no overflow, and no register clock pin slews
-over 150 ps at the typical corner (worst 128.8 ps, placement parasitics).
-``hclk`` reaches 2.51 ns with 0.32 ns of skew.
+After timing repair every net of the tree, from the pin to the taps, gets
+a rule of double width and spacing on met3 and met4. Global routing takes
+the rule off and detailed routing puts it back (section "Routing and
+antennas"), so the
+tree's nets are not routed ahead of the others with their rule, as the
+plan asked. ``flow/bgs.sdc`` limits every clock net to 0.75 ns of
+transition at the slow corner, half of the library's 1.5 ns. Each stage of
+the tree slews under 0.35 ns at r27's spans, the worst clock pin at global
+route of the trial slewed 0.588 ns (a tap of ``hclk``'s trunk with 12
+gates and padding), and in release 1.0 four antenna diodes took a tap's
+1.2 ns over 1.5 ns, so the margin is kept for the diodes that come after
+repair. Timing repair and sign-off's ``electrical`` hold every clock net
+to it.
 
-The insertion limit is still missed by 0.8 ns, and three things set it. A
-``clkbuf_16`` at the slow corner drives 1,200 um of line in 0.55 to
-0.65 ns, and the farthest heads lie up to 3.2 mm of Manhattan distance from
-the pin, so that pin buffer, spine repeater, rib and tap take 2.7 ns. The
-tile banks form a wall across the south-west of the die, so the spine
-cannot run straight up from the pin and the ribs of the bank rows run above
-or below the banks. Below the gate, the builder always adds a root buffer
-ahead of its leaf buffers, which costs 0.25 to 0.5 ns on its own. Meeting
-3.5 ns needs a smaller die, loads packed closer to the pin, or a tree below
-the gates without the builder's root buffer. The structure leaves the taps
-near the pin up to 2.2 ns early (the SRAM clock pins south of the banks),
-and padding takes that up.
+``hclk`` enters on the north edge and keeps release 1.0's tree: a
+``clkbuf_16`` at the pin, a spine and ribs of ``clkbuf_16`` lines with a
+repeater every 1,200 um and a tap buffer for each 300 um of rib
+(``flow/clock_trunk.tcl``), and the tree builder below its heads.
 
-A fourth attempt replaced the builder below the gates with leaves of the
-project's own (record "r23 trial: clock leaves built below the gates"),
-on the placement of the larger outline. Each gate or group buffer drives
-one leaf buffer for each cluster of at most 30 registers within 100 um,
-or up to four near registers directly, and each tap takes at most 16
-heads. At global route the leaf fell from 1.02 to 0.48 ns and the latest
-branch before padding from 4.197 to 3.787 ns, but padding, which aims at
-that branch as placement parasitics give it, left the insertion delay at
-4.017 to 4.274 ns against the builder's 4.504 ns, and 64 to 76 register
-clock pins slewed over 150 ps at the typical corner. The flow keeps the
-builder's leaves. The trunk, at 2.6 to 2.7 ns against its budget of
-2.2 ns, and padding aimed at placement estimates are what remain, and a
-smaller die or a trunk of fewer, stronger stages would be needed to meet
-3.5 ns.
+Release 1.0's ``clk`` tree was built the same way as ``hclk``'s. Record
+r27 traced it on r26's databases: the trunk's ``clkbuf_16`` stages took
+0.45 to 0.67 ns each, taps near the pin were up to 2.2 ns early, and
+about 1,500 ``clkbuf_2`` padding buffers set both the insertion delay
+(4.323 ns) and the skew (0.786 ns). The earlier attempts on that tree are
+listed with their records in the ``clock_tree`` row of
+``signoff/pending`` and in "Run records".
 
-Padding sets the skew. It aims at the arrivals that placement parasitics
-give and takes each ``clkbuf_2`` as 0.20 ns; r23's estimates put the
-latest ``clk`` branch at 4.391 ns, padding buffers sampled in trial p1 took 0.17 to
-0.55 ns (mean 0.315 ns), and the routed tree spread over 0.755 ns (r24:
-0.786 ns) against the limit of 0.7 ns. An attempt at the skew (record
-"r25: clock padding aimed at a global route") read the arrivals from a
-global route of the placed tree and padded in two passes against one
-target, the second after the buffers were legalized and the tree routed
-again. On r23's placement the skew at the end of global routing fell from
-0.775 to 0.500 ns, but in closing run r25 it came to 0.707 ns on the final
-database, sign-off's own skew figure rose from 0.765 to 0.849 ns, and a
-tap that drives 84 padding buffers and 29 gates slewed over 1.5 ns once
-the router's antenna diodes were on it, so sign-off failed. The flow keeps
-the padding of r24. A next attempt needs a bound on each tap's load and
-padding aimed at delays from extracted routing.
+================================  ===========  ==========================
+Part of the path, slow corner     Budget (ns)  Trial m5, global route (ns)
+================================  ===========  ==========================
+Trunk, pin to gate                2.2          2.834 (with padding)
+Clock gate                        0.5          0.450
+Leaf below the gate               0.5          0.391
+Insertion delay, limit            3.5          3.432
+Skew, limit                       0.7          0.511
+================================  ===========  ==========================
 
 The limits hold from ``clk`` to every register and macro clock pin at the
 slow corner. They balance the block with the pre-analysis and
@@ -795,6 +783,12 @@ after it and load the nets again. With a 20% margin the diodes put 11 pins
 over the 1.5 ns slew at the slow corner, most of them on nets into the
 SRAMs, whose input pins carry only 0.06 um2 of gate area in the run-time
 LEF and so take many diodes (runs r15 and r16).
+
+The clock tree's rule of double width and spacing is taken off for global
+routing (``flow/pre_global_route.tcl``), because with it the incremental
+global routing inside timing repair stopped on a trunk net with GRT-0183
+(heap underflow in 3D maze routing). ``flow/post_global_route.tcl`` puts it
+back for detailed routing.
 
 Antennas are repaired twice. After global routing, each net is held to 70%
 of the ratio (``flow/post_global_route.tcl``). After detailed routing,

@@ -36,7 +36,7 @@ foreach net [$block getNets] {
     set slew [expr {[get_property $pin slew_max] * 1.0}]
     lappend pins [list $slew [get_full_name $pin] [$net getName]]
     set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
+    if {([$master isSequential] && ![string match "*dlclkp*" [$master getName]]) || [$master isBlock]} {
       lappend registers [list $slew [get_full_name $pin]]
     }
   }
@@ -58,9 +58,9 @@ foreach limit {0.15 0.5 0.75 1.0} {
       incr register_count
     }
   }
-  puts [format "clock_slews: %s, over %.2f ns: %d clock net pins, %d register and macro clock pins" $corner $limit $count $register_count]
+  puts [format "clock_slews: %s, over %.2f ns: %d clock net pins, %d flip-flop and SRAM clock pins" $corner $limit $count $register_count]
 }
-puts [format "clock_slews: %s, worst register or macro clock pin %.3f ns at %s" $corner {*}[lindex $registers 0]]
+puts [format "clock_slews: %s, worst flip-flop or SRAM clock pin %.3f ns at %s" $corner {*}[lindex $registers 0]]
 foreach item [lrange $pins 0 4] {
   puts [format "  %.3f ns  %s  (%s)" {*}$item]
 }
