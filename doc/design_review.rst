@@ -316,11 +316,16 @@ databases), the trials of record r28 on r26's placement, and run r28.
        stretches their leaf in the ECO.
      - Medium
      - The ECO moves no register. The plan's placement of the ``ref_*``
-       registers in the north-west corner is not built: placement leaves
-       them at x 2,075 to 2,370 um and y 552 to 696 um, and the ECO drives
-       the north pins from their port buffers.
-     - Open. The ECO revision's sign-off and ``scripts/check_eco_flops.sh``
-       cover the ECO as it stands.
+       registers in the north-west corner is not built. Each
+       ``ref_data`` register also drives the same bit of the AXI write
+       unit's 32 buffer words (``u_axi/u_write/g_word``), the write-back
+       path, which stands by the AXI strip in the south-east, so in the
+       north-west its 32 loads would lie about 2.5 mm away. Placement
+       leaves the registers at x 2,075 to 2,370 um and y 552 to 696 um,
+       and the ECO drives the north pins from their port buffers.
+     - Open. The netlist of run r26's floorplan database shows the
+       loads. The ECO revision's sign-off and
+       ``scripts/check_eco_flops.sh`` cover the ECO as it stands.
    * - C4
      - An ideal H-tree puts junctions and taps over the SRAMs.
      - Medium

@@ -66,26 +66,26 @@ expect_failure placed "tree not built" BGS_ODB="$placed"
 expect_failure two_gates "R9" BGS_NETLIST=scripts/faults/two_gates.v BGS_TOP=two_gates \
   BGS_SDC=scripts/faults/two_gates.sdc
 
+# Write a faulty copy of the database with a script of scripts/faults, and
+# require the named failure on it
+expect_planted() {
+  name=$1
+  reason=$2
+  BGS_ODB=$odb BGS_FAULT_ODB=$logs/$name.odb \
+    openroad -exit -no_init -threads 2 scripts/faults/$name.tcl > $logs/${name}_write.log 2>&1
+  if [ $? -ne 0 ]; then
+    echo "check_clock_tree: could not write the $name fault, see $logs/${name}_write.log"
+    status=1
+    return
+  fi
+  expect_failure $name "$reason" BGS_ODB=$logs/$name.odb ${spef:+BGS_SPEF=$spef}
+  rm -f $logs/$name.odb
+}
+
 # Plant an SRAM clock pin off the tree
-BGS_ODB=$odb BGS_FAULT_ODB=$logs/open_macro_clock.odb \
-  openroad -exit -no_init -threads 2 scripts/faults/open_macro_clock.tcl > $logs/open_macro_clock_write.log 2>&1
-if [ $? -ne 0 ]; then
-  echo "check_clock_tree: could not write the open macro clock fault, see $logs/open_macro_clock_write.log"
-  status=1
-else
-  expect_failure open_macro_clock "unconnected clock pins" BGS_ODB=$logs/open_macro_clock.odb ${spef:+BGS_SPEF=$spef}
-  rm -f $logs/open_macro_clock.odb
-fi
+expect_planted open_macro_clock "unconnected clock pins"
 
 # Plant an inverter before one register
-BGS_ODB=$odb BGS_FAULT_ODB=$logs/odd_inversion.odb \
-  openroad -exit -no_init -threads 2 scripts/faults/odd_inversion.tcl > $logs/odd_inversion_write.log 2>&1
-if [ $? -ne 0 ]; then
-  echo "check_clock_tree: could not write the odd inversion fault, see $logs/odd_inversion_write.log"
-  status=1
-else
-  expect_failure odd_inversion "odd number of inversions" BGS_ODB=$logs/odd_inversion.odb ${spef:+BGS_SPEF=$spef}
-  rm -f $logs/odd_inversion.odb
-fi
+expect_planted odd_inversion "odd number of inversions"
 
 exit $status
