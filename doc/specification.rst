@@ -641,14 +641,19 @@ level, from a fit of the Liberty tables at 0.25 ns input slew (delay =
 0.113 + 0.875 C ns for ``clkinv_16``, C in pF, 1.453 C for ``_8`` and
 2.601 C for ``_4``), so that short arms are slowed towards long ones. On
 the trial placement this took the skew at global route from 0.649 to
-0.511 ns. ``flow/post_cts.tcl`` then reads the clock arrivals from a
+0.511 ns (trials m6 and m5 of record r28). ``flow/post_cts.tcl`` then reads the clock arrivals from a
 global route of the placed tree and pads in two passes against one target,
 the latest register of the clock. The first pass rounds the number of
 ``clkbuf_2`` down at 0.30 ns a buffer, and the second, after a second
 route, adds one where a branch is still early by more than half of that.
 A chain in front of a tree inverter ends in a ``clkbuf_8``, because a
 ``clkbuf_2`` drove the inverter's 0.038 pF so slowly that padded branches
-ended 0.5 ns late in a trial.
+ended 0.5 ns late in a trial. After a third route, every tap whose latest
+register is still early by 0.03 ns or more gets the smallest inverter,
+down to ``clkinv_2``, whose delay from the same fit adds no more than the
+tap lacks against the same target. That took the skew at global route from
+0.511 to 0.438 ns (trials m5 and m7). Aimed at the latest register after
+the second pass instead, the slowed taps overshot it (trial m11).
 
 After timing repair every net of the tree, from the pin to the taps, gets
 a rule of double width and spacing on met3 and met4. Global routing takes
@@ -673,19 +678,33 @@ Release 1.0's ``clk`` tree was built the same way as ``hclk``'s. Record
 r27 traced it on r26's databases: the trunk's ``clkbuf_16`` stages took
 0.45 to 0.67 ns each, taps near the pin were up to 2.2 ns early, and
 about 1,500 ``clkbuf_2`` padding buffers set both the insertion delay
-(4.323 ns) and the skew (0.786 ns). The earlier attempts on that tree are
-listed with their records in the ``clock_tree`` row of
-``signoff/pending`` and in "Run records".
+(4.323 ns) and the skew (0.786 ns). Five attempts on that tree missed the
+limits: three trunks (record r18), taps of at most 16 or 10 heads (r21's
+placement), the project's own leaves (record r23's clock leaf trial) and
+padding aimed at a global route (record r25).
 
-================================  ===========  ==========================
-Part of the path, slow corner     Budget (ns)  Trial m5, global route (ns)
-================================  ===========  ==========================
-Trunk, pin to gate                2.2          2.834 (with padding)
-Clock gate                        0.5          0.450
-Leaf below the gate               0.5          0.391
-Insertion delay, limit            3.5          3.432
-Skew, limit                       0.7          0.511
-================================  ===========  ==========================
+The root stands at the centre of the heads, at (2,034, 821) um above the
+east end of the bank row, and not in the channel between the third and
+fourth banks as first planned, so that the arms to the register mass in
+the east and the AXI strip are no longer than those to the north-west. The
+spine runs up that channel from the pin, with its repeater at (1,482,
+691) um. No tree cell stands over a macro in run r28.
+
+================================  ===========  ===========  ===========
+Part of the path, slow corner     Budget (ns)  Trial m7,    Run r28,
+                                               global       final
+                                               route (ns)   (ns)
+================================  ===========  ===========  ===========
+Trunk, pin to gate                2.2          2.824        2.619
+Clock gate                        0.5          0.488        0.460
+Leaf below the gate               0.5          0.391        0.388
+Insertion delay, limit            3.5          3.418        3.244
+Skew, limit                       0.7          0.438        0.507
+================================  ===========  ===========  ===========
+
+The trunk parts include padding. Gate and leaf take less than their
+budgets, so the insertion delay meets its limit with the trunk over its
+own.
 
 The limits hold from ``clk`` to every register and macro clock pin at the
 slow corner. They balance the block with the pre-analysis and

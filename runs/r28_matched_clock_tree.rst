@@ -46,7 +46,10 @@ m4     Padding chains that end in a ``clkbuf_8``            failed     --       
 m5     m4 and arms sized from ``clkinv_16`` to ``_4``       3.432      0.511    920
 m6     m5 without the sizing                                3.442      0.649    738
 m7     m5 and early taps slowed by a smaller inverter       3.418      0.438    920
-m8     m7 with leaves of at most 100 um                     see below
+m8     m7 with leaves of at most 100 um                     3.596      0.493    --
+m9     m7 with gates for 120 um and leaves of 100 um        3.573      0.511    --
+m10    m7 with a ``clkbuf_16`` leaf for spread registers     3.415      0.490    --
+m11    m10 with the tap pass aimed at the latest register   3.691      0.766    --
 =====  ===================================================  =========  =======  ========
 
 Insertion delay and skew are those of ``clk`` at the end of the flow's
@@ -98,8 +101,22 @@ Gate and leaf take 0.88 ns together against the 1 ns that the budget gives
 them, so the insertion delay meets 3.5 ns with the trunk over. m7 has 32
 flip-flop clock pins over 150 ps at the typical corner, where r26 had
 none. The worst (152 ps) is a register of the AXI read unit's stream
-buffer behind a leaf that spans up to 120 um. Trial m8 narrows the leaves
-to 100 um for that.
+buffer behind a leaf that spans up to 120 um. Trial m8 narrowed the leaves
+to 100 um: no flip-flop clock pin was then over 150 ps at the typical
+corner (worst 136 ps), but the heads rose from 2,392 to 2,941 (2,678
+gates on ``clk``), and the tree missed both aims at global route
+(3.596 ns, 0.493 ns). Trial m9 kept m7's gates and cut only their leaves
+at 100 um, so that a gate drives one or two leaf buffers: no flip-flop
+clock pin over 150 ps (worst 137 ps), but a gate with two leaves took up to
+0.592 ns, and the tree ended at 3.573 ns and 0.511 ns. The worst leaves of
+m7 were ``clkbuf_8`` leaves of 8 registers spread over about 120 x 110 um
+(152 ps). Trial m10 gives a leaf a ``clkbuf_16`` where its registers'
+box has a half perimeter over 150 um: no flip-flop clock pin over 150 ps
+(worst 133 ps) at 3.415 ns, with 0.490 ns of skew. Trial m11 aimed m10's
+tap pass at the latest register after the second padding pass (3.418 ns)
+instead of the first pass's target (3.281 ns), and the slowed taps
+overshot to 3.691 ns, so the tap pass keeps the lower aim. Run r28 keeps
+m7's leaves.
 
 The worst setup path of ``clk`` at global route in m7 (+0.055 ns, from
 ``u_cache/lead[1]`` to ``u_mapper/u_span/count[2]``) shares its clock path
@@ -113,6 +130,72 @@ to allow for was measured on release 1.0 in record r27: the insertion delay
 fell by 0.077 to 0.273 ns and the skew grew by 0.035 to 0.052 ns. The aims
 are therefore 3.527 ns of insertion delay (3.5 ns less the smaller fall
 and 0.05 ns) and 0.45 ns of skew. m7 is inside both.
+
+Run r28
+-------
+
+``make signoff CORES=8 SIGNOFF_ARGS=--record`` in a clean checkout at
+01e6884, on 8 threads, started at 21:16 and reached the final database at
+22:38. A first start at 4f4c396 (trial m5's tree, 0.511 ns of skew at global
+route, outside the aim) was stopped in global routing, and the run was
+started again once m7 had met both aims.
+
+.. image:: r28_layout.png
+
+The picture is the base revision's GDS, drawn by ``scripts/gds_picture.py``.
+
+Base revision: ``SIGNOFF FAIL bgs (not signed off): 27 passed; failed:
+rtl``. Every other check passed, among them ``slack`` (setup +0.369 ns at
+ss, hold +0.094 ns at ff, in both modes), ``clocks`` (clock pin slew
+145.2 ps at tt against 150 ps, port register skew 0.186 ns), ``electrical``
+under the new clock transition limit, ``equiv``, ``gatesim``, DRC, LVS,
+antenna and IR drop (1.077%). Power is 139.1 mW (r24: 137.5 mW), 29.4 mW of
+it in the clock network.
+
+``rtl`` stopped with an error: ``nothing behind [[retimed]] changed in the
+random cycles (u_mapper.u_span.grp_inside[0], u_mapper.u_span.grp_inside[1],
+u_mapper.u_span.grp_inside[2] and 65 more); check the design's clocks and
+each reset's level``. In r26 the same check passed, with 6 of those
+registers noted as never changed in its random cycles. The synthesised
+netlist is the same as r24's (55,840 cells), ``equiv`` proves the final
+netlist equal to it, register by register with each clock and edge, and the
+bench passes on the final netlist (``gatesim``). What differs is the final
+netlist's clock network, whose clock now passes 8 inverters, gate copies
+and sized inverters. The cause was not found in this run, and the item
+stands open in ``signoff/pending``.
+
+Every own check passed on the base database: ``scripts/check_clock_tree.sh``
+(CLOCK TREE PASS, with its four faults caught), ``check_outline.sh``
+(45.20%), ``check_reset_x.sh``, ``check_latency.sh`` and ``scan_shift.sh``.
+
+=========================================  ===========  ==========  ==========
+Figure, slow corner                        r24 (final)  m7 (global  r28 (final)
+                                                        route)
+=========================================  ===========  ==========  ==========
+``clk`` insertion delay (limit 3.5 ns)     4.323 ns     3.418 ns    3.244 ns
+``clk`` skew (limit 0.7 ns)                0.786 ns     0.438 ns    0.507 ns
+``clk`` mean arrival                       3.906 ns     3.239 ns    3.006 ns
+Largest trunk, gate and leaf parts         3.598,       2.824,      2.619,
+                                           0.700,       0.488,      0.460,
+                                           1.123 ns     0.391 ns    0.388 ns
+SRAM clock pins                            3.765 to     3.095 to    2.834 to
+                                           4.037 ns     3.416 ns    3.198 ns
+``hclk`` insertion delay, skew             2.387,       --          2.586,
+                                           0.215 ns                 0.283 ns
+Setup, hold (sign-off)                     +0.283,      --          +0.369,
+                                           +0.070 ns                +0.094 ns
+=========================================  ===========  ==========  ==========
+
+Both ``clk`` limits are met on the final database, by the project's check
+with the flow's extraction. Against m7's global route on the same placement,
+the insertion delay fell by 0.174 ns and the skew grew by 0.069 ns. Record
+r27 measured a fall of 0.077 to 0.273 ns and a growth of 0.035 to 0.052 ns
+on release 1.0, so the skew grew 0.017 ns more than that. The latest
+register (``u_cache/u_pano``, 3.244 ns) sits behind two padding buffers
+and the earliest (``u_mapper/u_numer``, 2.737 ns) behind none, so the
+spread at the ends comes from the padding, as in release 1.0, but within
+0.51 ns. The trunk part is still over its 2.2 ns budget (2.619 ns with
+padding), and gate and leaf parts are inside theirs.
 
 Not measured
 ------------

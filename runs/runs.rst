@@ -77,6 +77,12 @@ r26   2527334  r24 built again: same        +0.283    0.00      +0.070    0     
                figures; --release PASS for
                bgs and bgs_eco; hand-off
                views
+r27   0471ffa  Trace of r26's clk tree and  --        --        --        --        --   --
+               stage delay against span
+r28   01e6884  Matched inverter tree for    +0.369    0.00      +0.094    0         0    2.49
+               clk (3.244 ns, 0.507 ns,
+               both met); sign-off FAIL on
+               rtl only; trials m1 to m11
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 
 The WNS of r02 and r03 is the flow's report after ``repair_design``, before
@@ -101,12 +107,13 @@ there), ``r10_outline_probe.rst``, ``r11_scan_order.rst``,
 ``r20_closing_run.rst``, ``r21_closing_run.rst``,
 ``r22_closing_run.rst``, ``r23_closing_run.rst``,
 ``r23_clock_leaf_trial.rst``, ``r24_closing_run.rst``,
-``r25_padding_trials.rst``, ``r26_release_rebuild.rst``.
+``r25_padding_trials.rst``, ``r26_release_rebuild.rst``,
+``r27_clock_trace.rst``, ``r28_matched_clock_tree.rst``.
 r18's area is trial s2_nf's synthesis, and its overflow that of trunk T4's
 global route on r17's placement (the trials at a density of 0.55
 overflowed). r19's
 stages before global routing ran at ab72985. r13's to r17's and r19's WNS
 and hold are sign-off's (setup at ss, hold at ff), and
 their DRC column is the router's count; the kit's KLayout deck found no
-marker in any of them. r24's to r26's WNS and hold are sign-off's too, and their
-DRC column sign-off's count of router violations.
+marker in any of them. r24's to r26's and r28's WNS and hold are sign-off's too, and their
+DRC column sign-off's count of router violations. r27 built nothing.
