@@ -297,8 +297,9 @@ databases), the trials of record r28 on r26's placement, and run r28.
        by 0.035 to 0.052 ns. The aims are 3.5 ns less that growth and
        0.05 ns for the insertion delay, and 0.45 ns of skew.
      - Record r27, table 2, and the trials of record r28 at global
-       routing. Trial m5, which run r28 builds, was at 3.432 ns and
-       0.511 ns there, inside the insertion aim and outside the skew aim.
+       routing. Trial m7, which run r28 builds, was at 3.418 ns and
+       0.438 ns there, inside both aims, and r28's final database at
+       3.244 ns and 0.507 ns (``scripts/check_clock_tree.sh``).
    * - C2
      - A tree of matched branches with single inverter stages misses the
        2.2 ns trunk budget.
@@ -308,9 +309,10 @@ databases), the trials of record r28 on r26's placement, and run r28.
        whose arms exceed 1,000 um. Inverters in parallel were not used,
        because OpenSTA times tied outputs as separate drivers (record r27),
        so sign-off would not see their gain.
-     - The stage trace of trial m5 in record r28. The trunk with its
-       padding takes up to 2.834 ns at global routing, and gate and leaf
-       take 0.450 and 0.391 ns against 0.5 ns each.
+     - The stage trace of trial m7 and run r28 in record r28. The trunk
+       with its padding takes up to 2.619 ns on r28's final database,
+       over its budget, and gate and leaf take 0.460 and 0.388 ns against
+       0.5 ns each, so the insertion delay meets 3.5 ns.
    * - C3
      - Moving the ``ref_*`` registers toward the pin gains nothing and
        stretches their leaf in the ECO.
@@ -332,7 +334,10 @@ databases), the trials of record r28 on r26's placement, and run r28.
      - Junctions and taps stand at the centre of their heads, which lie on
        the register area, and every tree cell is moved to a free spot off
        the macros' halos and the met4 straps before legalization.
-     - The layout picture of run r28 and ``scripts/check_floorplan.sh``.
+     - Run r28: no tree cell overlaps a macro (a query of its final
+       database), and its layout picture. The root stands at the centre
+       of the heads, east of bank 3, and not in the channel between banks
+       2 and 3.
    * - C5
      - The top splits leave about 2.4 ns of unshared clock path on paths
        across them.
@@ -340,5 +345,7 @@ databases), the trials of record r28 on r26's placement, and run r28.
      - The heads are halved by place, so units that stand together share
        their branches down to the junction that splits them. The root's
        split is not placed by unit.
-     - Setup and hold after the tree step and at sign-off, with the worst
-       paths' common clock path, in record r28.
+     - Trial m7's worst setup path at global routing shares its clock
+       path down to a level-2 repeater (1.605 of 3.229 ns) and gets
+       0.153 ns of credit (record r28); r28's sign-off has setup
+       +0.369 ns and hold +0.094 ns.

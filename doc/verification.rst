@@ -106,8 +106,9 @@ Script                           What passes                                  Pl
                                  exactly its length
 ``scripts/check_clock_tree.sh``  Insertion at most 3.5 ns and skew within     The placed database (no tree), a
                                  0.7 ns at ss from ``clk`` to every           netlist with two gates in series,
-                                 register and SRAM clock pin; no register     an SRAM clock pin left open
-                                 behind two clock gates (R9)
+                                 register and SRAM clock pin; no register     an SRAM clock pin left open, an
+                                 behind two clock gates (R9); an even         inverter before one register
+                                 number of inversions to every clock pin
 ``scripts/check_outline.sh``     Core and die within 1% of 1.5:1, seven       The die cut to 85% of its height
                                  macros, utilization from 40% to 46.5%
 ``scripts/check_floorplan.sh``   Keep-outs, pin sides, macro orientation,     Each of orient, pin, chain, order

@@ -197,6 +197,44 @@ spread at the ends comes from the padding, as in release 1.0, but within
 0.51 ns. The trunk part is still over its 2.2 ns budget (2.619 ns with
 padding), and gate and leaf parts are inside theirs.
 
+ECO revision: ``SIGNOFF FAIL bgs_eco (not signed off): 28 passed;
+failed: rtl``, the same error as the base. ``frozen`` passes, with 36 port
+buffers added, none removed, resized or moved, and 72 nets routed again;
+setup and hold are the base's (+0.369 ns, +0.094 ns). The ECO's own timing
+read both corners with 0 routed nets unannotated. Every own check of the
+ECO passed: ``check_eco_share.sh`` (48 cells changed with the router's
+diodes, 0.063%), ``check_eco_flops.sh``, ``check_eco_pins.sh``, and the
+clock tree (the base's figures), outline and scan shift on the ECO
+database. The hand-off views were not built before this record. The run
+wrote its figures to ``runs/signoff.csv`` (``SIGNOFF_ARGS=--record``), which
+the head now holds in place of r24's.
+
+Probes of the rtl error
+-----------------------
+
+Each probe ran ``signoff run signoff/bgs.toml --only rtl`` in a checkout of
+its own on a database changed by a script, without the ``signoff/pending``
+row. They show what does not cause the error.
+
+=====  ===============================================  =====================
+Probe  Database                                         rtl
+=====  ===============================================  =====================
+E1     r26's final database, its pin buffer replaced    passes, 6 registers
+       by two ``clkinv_16`` in series                   behind [[retimed]]
+                                                        unchanged, as in r26
+E2     r28's, its 1,004 padding buffers bypassed        same error
+E4     r28's as built, run again                        same error
+E5     r28's, its 2,106 gate copies merged into their   same error
+       original gates
+=====  ===============================================  =====================
+
+Inverters in the clock path, the padding and the gate copies alone do not
+cause it, and the error repeats. What else differs from release 1.0's
+netlist is the leaves (the project's own, one leaf buffer below each head,
+where release 1.0 had the builder's root and leaf buffers), the head
+buffers of ungated registers and SRAM pins, the sized inverters and the
+timing repairs. The next probes are those parts.
+
 Not measured
 ------------
 

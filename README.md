@@ -67,9 +67,32 @@ figure, cause and attempts (rows in `signoff/pending`; see Status):
 - frame pace on the 768 x 128 workload frames, 1.5% over the scaled frame
   time (met at 1920 x 1088).
 
-Commits after 2527334 change only records and documents: 66453ea changed
-`flow/post_cts.tcl` for run r25, and the next commit took it back, so
-`flow/`, `rtl/`, `eco/` and `scripts/` at the head equal 2527334's.
+Release 1.0 is built from 2527334, not from the head. Since then the flow
+builds a matched inverter tree for `clk` (01e6884), the ECO's own timing
+reads every routed net's parasitics, and the clock check also fails on a
+clock pin behind an odd number of inversions.
+
+## Release 1.1: matched clock tree, not yet released
+
+Run r28 (`runs/r28_matched_clock_tree.rst`) is one `make signoff CORES=8
+SIGNOFF_ARGS=--record` in a clean checkout at 01e6884, whose `clk` tree is
+the matched inverter tree of "Specification of bgs", section "Clock tree".
+Both `clk` limits are met on its final database: 3.244 ns of insertion
+delay and 0.507 ns of skew (`scripts/check_clock_tree.sh`, CLOCK TREE
+PASS), against release 1.0's 4.323 ns and 0.786 ns. The base revision's
+sign-off ended `SIGNOFF FAIL bgs: 27 passed; failed: rtl`, with setup
++0.369 ns, hold +0.094 ns, clock pin slew 145.2 ps at tt and every other
+check passing; `rtl` stopped because its random cycles moved nothing
+behind the `[[retimed]]` registers, where release 1.0's had moved most of
+it (row `bgs*:rtl` in `signoff/pending`). Probes on copies of the
+databases show that neither inverters at the clock pin, nor the padding,
+nor the gate copies cause it; the cause is not found.
+The ECO revision, built on r28's base, ended `SIGNOFF FAIL bgs_eco: 28
+passed; failed: rtl`, the same error, with 36 port buffers added (0.047%)
+and no cell resized or moved.
+
+Release 1.1 is not marked: `rtl` is open, and `signoff run --release` and
+the hand-off views have not run on r28's databases.
 
 ## Targets and results
 
@@ -85,7 +108,7 @@ run. The runs and their commits are in `runs/runs.rst`.
 | Cell count | about 37,000 planned, 111,000 ceiling | 55,840 after synthesis (sign-off `size` passes) | r24 |
 | Outline | 1.5:1, 46% utilization, die at most 6,530,000 um2 | die 3,117.42 x 2,083.52 um (6,495,207 um2, goal met); 45.28% of the core (met, `scripts/check_outline.sh`) | r24 |
 | Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r24 |
-| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 4.323 ns and 0.786 ns on the final database, both missed (`scripts/check_clock_tree.sh`); `hclk` 2.387 ns, 0.215 ns | r24 |
+| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 4.323 ns and 0.786 ns on the final database, both missed (`scripts/check_clock_tree.sh`); `hclk` 2.387 ns, 0.215 ns. Run r28's matched tree: `clk` 3.244 ns and 0.507 ns, both met; `hclk` 2.586 ns, 0.283 ns (not released) | r24, r28 |
 | Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 117.6 ps, 0.223 ns (sign-off `clocks`) | r24 |
 | Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r24 |
 | LVS, DRC | clean | clean | r24 |
@@ -96,13 +119,13 @@ run. The runs and their commits are in `runs/runs.rst`.
 | RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`) | r24 |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.67% of lines, 99.43% of branches; 27 of 30 and 15 of 20 | r24 |
 | Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r24 |
-| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv`; ECO revision below | r24 |
+| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv` at 2527334 (the head's file holds run r28's); ECO revision below | r24 |
 
 ECO revision, run r24:
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off of `bgs_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded in `runs/signoff.csv` |
+| Sign-off of `bgs_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded in `runs/signoff.csv` at 2527334 |
 | Setup, hold under the late budgets | met | +0.283 ns at ss, +0.070 ns at ff |
 | Standard cells added, resized or moved | at most 3% | 47 of 76,694 (0.061%): 36 port buffers and 11 antenna diodes added, none resized or moved (`scripts/check_eco_share.sh`) |
 | `ref_*` pins | north edge, north-west region | met, x = 230.2 to 391.2 um (`scripts/check_eco_pins.sh`) |
@@ -113,20 +136,19 @@ ECO revision, run r24:
 ## Status
 
 Both revisions are signed off by the sign-off command (runs r24 and r26,
-release 1.0). What stays open, each with its row in `signoff/pending` (figure,
-cause and attempts):
+release 1.0). Release 1.0 misses the `clk` insertion delay (4.323 ns
+against 3.5 ns) and skew (0.786 ns against 0.7 ns): five attempts on its
+tree missed them (records r18, r21's taps, r23's leaf trial and r25), and
+the matched tree of run r28 meets both. What stays open at the head, each
+with its row in `signoff/pending`:
 
-- Clock tree: 4.323 ns of `clk` insertion against 3.5 ns, and 0.786 ns of
-  skew against 0.7 ns. Four attempts missed the insertion limit: three
-  trunks (trials r18), taps with fewer heads (r22's trial, 0.13 ns), and
-  the project's own leaves below the gates (record "r23 trial: clock
-  leaves built below the gates", not taken because 64 to 76 clock pins
-  slewed over 150 ps). The trunk takes 2.6 to 3.2 ns against its budget of
-  2.2 ns. One attempt missed the skew limit: padding aimed at a global
-  route in two passes (record "r25: clock padding aimed at a global
-  route"), 0.500 ns at global route on r23's placement but 0.707 ns on run
-  r25's final database, where sign-off failed on one clock tap's slew, so
-  it was not taken (its patch is kept beside the record).
+- `rtl` on run r28's netlists: the random cycles moved nothing behind the
+  `[[retimed]]` registers of the span mapper (68 registers), where
+  release 1.0's moved 62 of them. The synthesised netlist is release 1.0's,
+  `equiv` proves the final netlist equal to it and `gatesim` passes; the
+  clock network is what changed. Four probes ruled out the inverters at
+  the pin, the padding and the gate copies (record r28); the cause was
+  not found.
 - Frame pace on the 768 x 128 workload frames: 1.5% over the scaled frame
   time (met at 1920 x 1088).
 
@@ -135,11 +157,20 @@ Known weaknesses, without a pending row:
 - Eight mutants survive the bench. `doc/testbench.rst` gives, for each,
   why no port shows it (six of them) or that no run moved a port (93 and
   110), from port traces over 17 runs.
-- Clock taps drive up to 113 loads (padding chains start at the tap for
-  each head below it), and 72 clock pins of r24 slew up to 1.23 ns at ss
-  in the flow's extraction against 1.5 ns. The flow's repair after routing
-  leaves clock nets alone; in r25 four antenna diodes took one tap over
-  the limit.
+- In release 1.0, clock taps drive up to 113 loads, and 72 clock pins of
+  r24 slew up to 1.23 ns at ss in the flow's extraction against 1.5 ns.
+  The matched tree's taps drive at most 8 heads, and the SDC now holds
+  every clock net to 0.75 ns at ss (sign-off `electrical` passes on r28).
+- The matched tree's trunk, with its padding, takes up to 2.619 ns against
+  its budget of 2.2 ns (r28). The skew at global route depends on the
+  padding's tails (0.438 ns in trial m7, 0.490 ns in m10 with the same
+  steps), and the tree's nets are routed without their wide rule in global
+  routing. The root stands at the centre of the heads, east of bank 3,
+  not in the channel between banks 2 and 3 as first planned, and the
+  `ref_*` registers stay where placement puts them (design review C3).
+- Trial m7's placement estimate had 32 flip-flop clock pins at up to
+  152 ps at tt; sign-off measured 145.2 ps on r28. Trial m10 gives spread
+  leaves a `clkbuf_16` (133 ps) and is not in the flow.
 - In release 1.0 the ECO's own timing misses the wire parasitics of 156
   lane nets whose names differ between sign-off's SPEF and the flow's
   database (none on a port path). The ECO now reads them and stops if a
