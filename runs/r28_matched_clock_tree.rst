@@ -205,7 +205,9 @@ read both corners with 0 routed nets unannotated. Every own check of the
 ECO passed: ``check_eco_share.sh`` (48 cells changed with the router's
 diodes, 0.063%), ``check_eco_flops.sh``, ``check_eco_pins.sh``, and the
 clock tree (the base's figures), outline and scan shift on the ECO
-database. The hand-off views were not built before this record. The run
+database. ``make handoff eco-handoff`` in the same checkout then gave
+HANDOFF PASS for both revisions, each corner's Liberty written in a
+session of its own. The run
 wrote its figures to ``runs/signoff.csv`` (``SIGNOFF_ARGS=--record``), which
 the head now holds in place of r24's.
 

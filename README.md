@@ -91,8 +91,9 @@ The ECO revision, built on r28's base, ended `SIGNOFF FAIL bgs_eco: 28
 passed; failed: rtl`, the same error, with 36 port buffers added (0.047%)
 and no cell resized or moved.
 
-Release 1.1 is not marked: `rtl` is open, and `signoff run --release` and
-the hand-off views have not run on r28's databases.
+`make handoff eco-handoff` on r28's databases gave HANDOFF PASS for both
+revisions. Release 1.1 is not marked: `rtl` is open, and `signoff run
+--release` has not run on r28's databases.
 
 ## Targets and results
 
