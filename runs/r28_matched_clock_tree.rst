@@ -228,14 +228,17 @@ E2     r28's, its 1,004 padding buffers bypassed        same error
 E4     r28's as built, run again                        same error
 E5     r28's, its 2,106 gate copies merged into their   same error
        original gates
+E6     r28's, its 2,392 leaf buffers bypassed           same error
+E8     r28's, its 246 head buffers of ungated           same error
+       registers and SRAM pins bypassed
 =====  ===============================================  =====================
 
-Inverters in the clock path, the padding and the gate copies alone do not
-cause it, and the error repeats. What else differs from release 1.0's
-netlist is the leaves (the project's own, one leaf buffer below each head,
-where release 1.0 had the builder's root and leaf buffers), the head
-buffers of ungated registers and SRAM pins, the sized inverters and the
-timing repairs. The next probes are those parts.
+Inverters at the clock pin, the padding, the gate copies, the leaf
+buffers and the head buffers alone do not cause it, and the error repeats.
+What else differs from release 1.0's netlist is the inverter tree itself
+(8 stages of sized inverters, one for each arm) and the timing repairs
+around it. The next probes are those parts, for example release 1.0's
+database with its trunk replaced by inverter pairs.
 
 Not measured
 ------------
