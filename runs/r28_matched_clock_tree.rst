@@ -219,8 +219,8 @@ its own, without the ``signoff/pending`` row, whose ``build/`` held the
 run's ``1_2_yosys.v`` and views and, as ``6_final.odb``, a database that
 ``runs/r28_rtl_probe.tcl`` wrote (``BGS_PROBE`` = ``pin_inverters`` on
 r26's database, or ``padding``, ``gate_copies``, ``leaves`` or ``heads`` on
-r28's). The probes were run from scripts of the same content before this
-one was written. They show what does not cause the error.
+r28's). The probes were run from earlier scripts that made the same
+changes. They show what does not cause the error.
 
 =====  ===============================================  =====================
 Probe  Database                                         rtl
