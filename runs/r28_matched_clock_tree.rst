@@ -217,10 +217,10 @@ Probes of the rtl error
 Each probe ran ``signoff run signoff/bgs.toml --only rtl`` in a checkout of
 its own, without the ``signoff/pending`` row, whose ``build/`` held the
 run's ``1_2_yosys.v`` and views and, as ``6_final.odb``, a database that
-``runs/r28_rtl_probe.tcl`` wrote (``BGS_PROBE`` = ``pin_inverters`` on
-r26's database, or ``padding``, ``gate_copies``, ``leaves`` or ``heads`` on
-r28's). The probes were run from earlier scripts that made the same
-changes. They show what does not cause the error.
+``runs/r28_rtl_probe.tcl`` wrote (``BGS_PROBE`` = ``pin_inverters`` or
+``trunk_inverters`` on r26's database, or ``padding``, ``gate_copies``,
+``leaves`` or ``heads`` on r28's). E1 to E8 were run from earlier scripts
+that made the same changes, E9 from this one. They show what does not cause the error.
 
 =====  ===============================================  =====================
 Probe  Database                                         rtl
@@ -235,14 +235,16 @@ E5     r28's, its 2,106 gate copies merged into their   same error
 E6     r28's, its 2,392 leaf buffers bypassed           same error
 E8     r28's, its 246 head buffers of ungated           same error
        registers and SRAM pins bypassed
+E9     r26's, each of its 68 ``clk`` trunk buffers      passes, as in r26
+       replaced by two ``clkinv_16`` in series
 =====  ===============================================  =====================
 
-Inverters at the clock pin, the padding, the gate copies, the leaf
-buffers and the head buffers alone do not cause it, and the error repeats.
-What else differs from release 1.0's netlist is the inverter tree itself
-(8 stages of sized inverters, one for each arm) and the timing repairs
-around it. The next probes are those parts, for example release 1.0's
-database with its trunk replaced by inverter pairs.
+A trunk of inverters (E9), the padding, the gate copies, the leaf buffers
+and the head buffers alone do not cause it, and the error repeats. What
+else differs from release 1.0's netlist is the shape of the tree (one
+inverter for each arm, sized inverters) and the repairs of the data paths
+around it, which ``equiv`` proves equal to the synthesised netlist. The
+next probes are those parts.
 
 Not measured
 ------------

@@ -29,31 +29,47 @@ proc bypass {block pattern} {
   return $removed
 }
 
+# Replace a clock buffer by two clkinv_16 in series
+proc invert_twice {block buffer} {
+  set name [$buffer getName]
+  set in_net [[$buffer findITerm A] getNet]
+  set out_net [[$buffer findITerm X] getNet]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+  set middle [odb::dbNet_create $block ${name}_inverted]
+  $middle setSigType CLOCK
+  set first [odb::dbInst_create $block $master ${name}_inv1]
+  set second [odb::dbInst_create $block $master ${name}_inv2]
+  foreach inst [list $first $second] {
+    foreach {pin net} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+      [$inst findITerm $pin] connect [$block findNet $net]
+    }
+    $inst setLocation {*}[$buffer getLocation]
+    $inst setPlacementStatus PLACED
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm X] disconnect
+  odb::dbInst_destroy $buffer
+  [$first findITerm A] connect $in_net
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $out_net
+}
+
 switch $probe {
+  trunk_inverters {
+    # Replace every buffer of release 1.0's clk trunk by an inverter pair
+    set replaced 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^(clkbuf_pin_clk|clk_(spine|row).*)$} [$inst getName]]} {
+        invert_twice $block $inst
+        incr replaced
+      }
+    }
+    puts "rtl_probe: $replaced trunk buffers replaced by inverter pairs"
+  }
   pin_inverters {
     # Replace the pin buffer by two inverters in series (E1)
-    set buffer [$block findInst clkbuf_pin_clk]
-    set in_net [[$buffer findITerm A] getNet]
-    set out_net [[$buffer findITerm X] getNet]
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-    set middle [odb::dbNet_create $block probe_clock_inverted]
-    $middle setSigType CLOCK
-    set first [odb::dbInst_create $block $master probe_clock_inv1]
-    set second [odb::dbInst_create $block $master probe_clock_inv2]
-    foreach inst [list $first $second] {
-      foreach {pin net} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
-        [$inst findITerm $pin] connect [$block findNet $net]
-      }
-      $inst setLocation {*}[$buffer getLocation]
-      $inst setPlacementStatus PLACED
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm X] disconnect
-    odb::dbInst_destroy $buffer
-    [$first findITerm A] connect $in_net
-    [$first findITerm Y] connect $middle
-    [$second findITerm A] connect $middle
-    [$second findITerm Y] connect $out_net
+    invert_twice $block [$block findInst clkbuf_pin_clk]
     puts "rtl_probe: pin buffer replaced by two inverters"
   }
   padding {

@@ -85,9 +85,9 @@ sign-off ended `SIGNOFF FAIL bgs: 27 passed; failed: rtl`, with setup
 check passing; `rtl` stopped because its random cycles moved nothing
 behind the `[[retimed]]` registers, where release 1.0's had moved most of
 it (row `bgs*:rtl` in `signoff/pending`). Probes on copies of the
-databases show that neither inverters at the clock pin, nor the padding,
-the gate copies, the leaf buffers or the head buffers cause it; the cause
-is not found.
+databases show that neither an inverter trunk, nor the padding, the gate
+copies, the leaf buffers or the head buffers cause it; the cause is not
+found.
 The ECO revision, built on r28's base, ended `SIGNOFF FAIL bgs_eco: 28
 passed; failed: rtl`, the same error, with 36 port buffers added (0.047%)
 and no cell resized or moved.
@@ -148,8 +148,8 @@ with its row in `signoff/pending`:
   `[[retimed]]` registers of the span mapper (68 registers), where
   release 1.0's moved 62 of them. The synthesised netlist is release 1.0's,
   `equiv` proves the final netlist equal to it and `gatesim` passes; the
-  clock network is what changed. Six probes ruled out the inverters at
-  the pin, the padding, the gate copies and the leaf and head buffers
+  clock network is what changed. Seven probes ruled out an inverter
+  trunk, the padding, the gate copies and the leaf and head buffers
   (record r28); the cause was not found.
 - Frame pace on the 768 x 128 workload frames: 1.5% over the scaled frame
   time (met at 1920 x 1088).
