@@ -240,11 +240,84 @@ E9     r26's, each of its 68 ``clk`` trunk buffers      passes, as in r26
 =====  ===============================================  =====================
 
 A trunk of inverters (E9), the padding, the gate copies, the leaf buffers
-and the head buffers alone do not cause it, and the error repeats. What
-else differs from release 1.0's netlist is the shape of the tree (one
-inverter for each arm, sized inverters) and the repairs of the data paths
-around it, which ``equiv`` proves equal to the synthesised netlist. The
-next probes are those parts.
+and the head buffers alone do not cause it, and the error repeats.
+
+Probes E10 to E34 ran the same way, each on 5 or 7 threads, with
+``runs/r28_rtl_probe.tcl`` (``BGS_PROBE`` as named below; each database
+that the script writes was compared with the probe's by its netlist from
+``write_verilog``, and they are equal) or with a database of an earlier
+stage of r26 or r28 copied in as ``6_final.odb``. E17 and E18 (r28's
+tree-step and global-route databases) were stopped once E16 had failed.
+
+=====  ===============================================  =====================
+Probe  Database                                         rtl
+=====  ===============================================  =====================
+E10    r28's, 2,626 nets renamed (``rename_nets``)      same error
+E11    r28's, 1,945 instances renamed                   same error
+       (``rename_insts``)
+E12    r28's, its 16 ``bufbuf_16`` (scan enable tree,   same error
+       none in r26) made ``buf_16`` (``swap_bufbuf``)
+E13    r28's, ``a32o_4`` and ``mux4_4`` made the        same error
+       smaller size (``swap_data``)
+E14    r28's, all 2,104 buffers and inverters of the    same error
+       ``clk`` tree taken out, the 4,288 sinks on the
+       pin's net (``clk_tree_removed``)
+E15    r26's, the same: 2,112 cells out, 2,917 sinks    passes, as in r26
+E16    r28's placed database (``3_place.odb``)          same error
+E19    r26's placed database                            same error
+E20    r28's globally placed database                   same error
+       (``3_3_place_gp.odb``)
+E21    r28's floorplan (before the scan chains)         fails: 216 registers
+                                                        of the RTL unmatched
+E22    r26's, 1,677 instances renamed                   passes, as in r26
+E23    r26's, 2,144 nets renamed                        passes, as in r26
+E24    r26's tree-step database (``4_cts.odb``)         same error
+E25    r26's global-route database                      passes, as in r26
+       (``5_1_grt.odb``)
+E26    r26's, its 540 gate copies merged                passes, as in r26
+E27    r28's, one ``buf_2`` ahead of the output         same error
+       ``m_axi_awvalid`` (``extra_buffers``)
+E28    the same with two                                same error
+E29    the same with three                              same error
+E30    r28's, its 1,880 hold buffers bypassed           same error
+E31    r28's, 6,349 repair and input buffers bypassed   same error
+E32    r28's, its 8,007 antenna diodes removed          same error
+E33    r28's, one ``clkbuf_2`` made ``clkbuf_1``, the   same error
+       one type that only r26's passing ones hold
+E34    r26's, its one ``clkbuf_1`` made ``clkbuf_2``    passes, as in r26
+=====  ===============================================  =====================
+
+What the probes show:
+
+- The clock network is not the cause: r28's netlist fails with no ``clk``
+  tree at all (E14), and r26's passes with none (E15).
+- r28's placed database fails (E16), and so does r26's (E19), whose
+  netlist is r28's placed netlist but for the order in which it declares
+  four nets (sorted, the two files that ``write_verilog`` writes are
+  equal). r26's tree-step database fails too (E24), and its
+  global-route database passes (E25). Between those two stages r26's flow
+  only added buffers, hold buffers and antenna diodes, resized cells and
+  rewired buffer trees; ``equiv`` proves r26's final netlist, and r28's,
+  equal to the same synthesised netlist. "Specification of bgs" records the
+  same error on the synthesised and the globally placed netlists of an
+  earlier synthesis (s5_abc), and a pass on the final netlist of the trial
+  that followed it (a1).
+- Names (E10, E11, E22, E23), the cell types that r28 holds and r26 does
+  not (E12, E13, E33, E34), and buffers and diodes (E27 to E32) do not
+  move the verdict either way.
+
+So the check's random cycles move the span mapper's group registers on
+some netlists of this design and not on others that are proved equal to
+them, and its hint (the clocks, each reset's level) does not hold here.
+The row ``bgs*:rtl`` in ``signoff/pending`` is therefore a ``tool:`` row.
+What in r26's global-route step lets the random cycles reach the span
+mapper was not found. ``scripts/check_synth_release.sh`` stands in for
+the check while the row is open: r28's synthesised netlist is release
+1.0's byte for byte (SHA-256), ``equiv`` proves each of r28's final
+netlists equal to it with each register's clock and edge, and release
+1.0's final netlist passed ``rtl`` (runs r24 and r26). The script fails on
+a copy of the netlist with one ``nand2_1`` made a ``nor2_1``
+(``--fault``), and on a missing netlist.
 
 Not measured
 ------------

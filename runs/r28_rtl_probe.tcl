@@ -4,13 +4,17 @@ read_db $::env(BGS_ODB)
 set block [ord::get_db_block]
 set probe $::env(BGS_PROBE)
 
-# Bypass every buffer whose name matches, joining its loads to its input
-proc bypass {block pattern} {
+# Bypass every buffer whose name matches (and, with buffers_only, whose
+# master is a buffer), joining its loads to its input
+proc bypass {block pattern {buffers_only 0}} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![regexp $pattern [$inst getName]]} continue
+    if {$buffers_only && ![regexp {__(buf|clkbuf|bufbuf|dlygate4sd[0-9]+|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]} continue
     set in_net [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm X] getNet]
+    # A buffer that drives a port stays, so that the port keeps its driver
+    if {[llength [$out_net getBTerms]] > 0} continue
     set loads {}
     foreach iterm [$out_net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -53,6 +57,19 @@ proc invert_twice {block buffer} {
   [$first findITerm Y] connect $middle
   [$second findITerm A] connect $middle
   [$second findITerm Y] connect $out_net
+}
+
+# Give every instance of one master another master with the same pins
+proc swap {block from to} {
+  set master [[ord::get_db] findMaster $to]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $from} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  return $swapped
 }
 
 switch $probe {
@@ -108,6 +125,139 @@ switch $probe {
       incr merged
     }
     puts "rtl_probe: $merged gate copies merged"
+  }
+  rename_nets {
+    # Names only: every net that the flow named netN or Yosys _N_ gets a new name
+    set renamed 0
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {[regexp {^net[0-9]+$} $name] || [regexp {^_[0-9]+_$} $name]} {
+        $net rename "r${name}x"
+        incr renamed
+      }
+    }
+    puts "rtl_probe: $renamed nets renamed"
+  }
+  rename_insts {
+    # Names only: every Yosys or repair instance name gets a new name
+    set renamed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[regexp {^_[0-9]+_$} $name]
+          || [regexp {^(rebuffer|split|hold|place|input|output|wire|max_length|clone)[0-9]+$} $name]} {
+        $inst rename "r${name}x"
+        incr renamed
+      }
+    }
+    puts "rtl_probe: $renamed instances renamed"
+  }
+  swap_bufbuf {
+    # The 16 bufbuf_16 on the scan enable's tree, which release 1.0 lacks, become buf_16
+    puts "rtl_probe: [swap $block sky130_fd_sc_hd__bufbuf_16 sky130_fd_sc_hd__buf_16] cells swapped"
+  }
+  swap_data {
+    # The data cells of sizes that release 1.0 lacks or has fewer of become the smaller size
+    set swapped [swap $block sky130_fd_sc_hd__a32o_4 sky130_fd_sc_hd__a32o_2]
+    incr swapped [swap $block sky130_fd_sc_hd__mux4_4 sky130_fd_sc_hd__mux4_2]
+    puts "rtl_probe: $swapped cells swapped"
+  }
+  clk_tree_removed {
+    # Every buffer and inverter from the clk pin to the sinks taken out, the sinks
+    # (gates, registers, SRAM pins) joined to the pin's net; every sink sees an
+    # even number of inversions, so each keeps its clock edge
+    set root [[$block findBTerm clk] getNet]
+    set sinks {}
+    set cells {}
+    set frontier [list $root]
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(clkbuf|buf|bufbuf|clkinv|inv|clkinvlp|clkdlybuf4s[0-9]+|dlygate4sd[0-9]+|dlymetal6s[0-9]+s)_[0-9]+$} [[$inst getMaster] getName]]} {
+          lappend cells $inst
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend frontier [$out getNet]
+            }
+          }
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+    }
+    puts "rtl_probe: [llength $cells] clk tree cells removed, [llength $sinks] sinks on the pin's net"
+  }
+  extra_buffers {
+    # A change with no function: BGS_BUFFERS buffers in series ahead of the
+    # output port m_axi_awvalid, placed at its driver
+    set port_net [[$block findBTerm m_axi_awvalid] getNet]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+    set driver {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set location [[$driver getInst] getLocation]
+    for {set i 0} {$i < $::env(BGS_BUFFERS)} {incr i} {
+      set net [odb::dbNet_create $block probe_buffer${i}_net]
+      set inst [odb::dbInst_create $block $master probe_buffer$i]
+      foreach {pin supply} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+        [$inst findITerm $pin] connect [$block findNet $supply]
+      }
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      $driver disconnect
+      $driver connect $net
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $port_net
+      set driver [$inst findITerm X]
+    }
+    puts "rtl_probe: $::env(BGS_BUFFERS) buffers ahead of m_axi_awvalid"
+  }
+  hold_buffers {
+    puts "rtl_probe: [bypass $block {(^|/)hold[0-9]+$} 1] hold buffers bypassed"
+  }
+  repair_buffers {
+    puts "rtl_probe: [bypass $block {(^|/)(rebuffer|split|wire|max_cap|load_slew|place|input|output)[0-9]+$} 1] repair and input buffers bypassed"
+  }
+  diodes {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "rtl_probe: $removed antenna diodes removed"
+  }
+  one_clkbuf_1 {
+    # A change with no function: the first clkbuf_2 of the database becomes a
+    # clkbuf_1, the one type that r26's passing databases hold and none of
+    # the failing ones does
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_2"} {
+        $inst swapMaster $master
+        puts "rtl_probe: [$inst getName] is now a clkbuf_1"
+        break
+      }
+    }
+  }
+  no_clkbuf_1 {
+    puts "rtl_probe: [swap $block sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2] clkbuf_1 became clkbuf_2"
   }
   default {
     puts "rtl_probe: unknown probe $probe"

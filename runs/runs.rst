@@ -82,7 +82,9 @@ r27   0471ffa  Trace of r26's clk tree and  --        --        --        --    
 r28   01e6884  Matched inverter tree for    +0.369    0.00      +0.094    0         0    2.49
                clk (3.244 ns, 0.507 ns,
                both met); sign-off FAIL on
-               rtl only; trials m1 to m11
+               rtl only (a tool: row after
+               probes E1 to E34); trials
+               m1 to m11
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 
 The WNS of r02 and r03 is the flow's report after ``repair_design``, before

@@ -84,17 +84,25 @@ sign-off ended `SIGNOFF FAIL bgs: 27 passed; failed: rtl`, with setup
 +0.369 ns, hold +0.094 ns, clock pin slew 145.2 ps at tt and every other
 check passing; `rtl` stopped because its random cycles moved nothing
 behind the `[[retimed]]` registers, where release 1.0's had moved most of
-it (row `bgs*:rtl` in `signoff/pending`). Probes on copies of the
-databases show that neither an inverter trunk, nor the padding, the gate
-copies, the leaf buffers or the head buffers cause it; the cause is not
-found.
+it (row `bgs*:rtl` in `signoff/pending`, a `tool:` row). Thirty probes on
+copies of the databases (record r28) show that the clock network does not
+decide it: r28's database with its whole `clk` tree taken out still fails,
+and release 1.0's passes without its tree. Release 1.0's own placed and
+tree-step databases fail the same way, and its global-route and final
+databases pass, though `equiv` proves every final netlist equal to the one
+synthesised netlist. So the check's random cycles reach the span mapper on
+some netlists of this design and not on others that are proved equal to
+them. `scripts/check_synth_release.sh` stands in while the row is open
+(`make own-checks`): r28's synthesised netlist is release 1.0's byte for
+byte, and `equiv` proves r28's final netlists equal to it.
 The ECO revision, built on r28's base, ended `SIGNOFF FAIL bgs_eco: 28
 passed; failed: rtl`, the same error, with 36 port buffers added (0.047%)
 and no cell resized or moved.
 
 `make handoff eco-handoff` on r28's databases gave HANDOFF PASS for both
-revisions. Release 1.1 is not marked: `rtl` is open, and `signoff run
---release` has not run on r28's databases.
+revisions. Release 1.1 is not marked: sign-off does not pass on r28's
+databases while `rtl` is open, so release 1.1 would not keep everything
+that release 1.0 met.
 
 ## Targets and results
 
@@ -118,7 +126,7 @@ run. The runs and their commits are in `runs/runs.rst`.
 | Slew, capacitance | Liberty's and the SDC's limits | met (sign-off `electrical`, 19 of 19) | r24 |
 | Static IR drop per rail | 2% | 1.083% (17.3 mV), met (sign-off `ir`) | r24 |
 | Power at ss, workload activity | | 137.5 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r24 |
-| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`) | r24 |
+| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`); on r28 `rtl` stops in its random cycles (a `tool:` row) and `scripts/check_synth_release.sh` stands in | r24, r28 |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.67% of lines, 99.43% of branches; 27 of 30 and 15 of 20 | r24 |
 | Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r24 |
 | Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv` at 2527334 (the head's file holds run r28's); ECO revision below | r24 |
@@ -144,13 +152,18 @@ tree missed them (records r18, r21's taps, r23's leaf trial and r25), and
 the matched tree of run r28 meets both. What stays open at the head, each
 with its row in `signoff/pending`:
 
-- `rtl` on run r28's netlists: the random cycles moved nothing behind the
-  `[[retimed]]` registers of the span mapper (68 registers), where
-  release 1.0's moved 62 of them. The synthesised netlist is release 1.0's,
-  `equiv` proves the final netlist equal to it and `gatesim` passes; the
-  clock network is what changed. Seven probes ruled out an inverter
-  trunk, the padding, the gate copies and the leaf and head buffers
-  (record r28); the cause was not found.
+- `rtl` on run r28's netlists (a `tool:` row): the random cycles moved
+  nothing behind the `[[retimed]]` registers of the span mapper (68
+  registers), where release 1.0's final netlist moved 62 of them. The
+  synthesised netlist is release 1.0's, `equiv` proves the final netlist
+  equal to it and `gatesim` passes. Thirty probes (record r28) show that
+  neither the clock tree, names, the cell types that r28 adds, buffers nor
+  antenna diodes decide it, and that release 1.0's own databases fail the
+  same way before its global-route step; what lets the random cycles reach
+  the span mapper there was not found. `scripts/check_synth_release.sh`
+  stands in. Synthesis that keeps the 48 register bits behind
+  `[[retimed]]` would leave nothing there to the random cycles; it was not
+  tried on the design.
 - Frame pace on the 768 x 128 workload frames: 1.5% over the scaled frame
   time (met at 1920 x 1088).
 
