@@ -242,7 +242,7 @@ E9     r26's, each of its 68 ``clk`` trunk buffers      passes, as in r26
 A trunk of inverters (E9), the padding, the gate copies, the leaf buffers
 and the head buffers alone do not cause it, and the error repeats.
 
-Probes E10 to E34 ran the same way, each on 5 or 7 threads, with
+Probes E10 to E35 ran the same way, each on 5 or 7 threads, with
 ``runs/r28_rtl_probe.tcl`` (``BGS_PROBE`` as named below; each database
 that the script writes was compared with the probe's by its netlist from
 ``write_verilog``, and they are equal) or with a database of an earlier
@@ -285,6 +285,10 @@ E32    r28's, its 8,007 antenna diodes removed          same error
 E33    r28's, one ``clkbuf_2`` made ``clkbuf_1``, the   same error
        one type that only r26's passing ones hold
 E34    r26's, its one ``clkbuf_1`` made ``clkbuf_2``    passes, as in r26
+E35    r26's tree-step database with the 1,489 cells    same error
+       that its global-route step resized given those
+       sizes (``resize_list``, the list from
+       ``runs/r28_resize_list.py``)
 =====  ===============================================  =====================
 
 What the probes show:
@@ -303,8 +307,9 @@ What the probes show:
   earlier synthesis (s5_abc), and a pass on the final netlist of the trial
   that followed it (a1).
 - Names (E10, E11, E22, E23), the cell types that r28 holds and r26 does
-  not (E12, E13, E33, E34), and buffers and diodes (E27 to E32) do not
-  move the verdict either way.
+  not (E12, E13, E33, E34), buffers and diodes (E27 to E32) and the sizes
+  that r26's global-route step chose (E35) do not move the verdict either
+  way.
 
 So the check's random cycles move the span mapper's group registers on
 some netlists of this design and not on others that are proved equal to

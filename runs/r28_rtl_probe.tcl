@@ -259,6 +259,28 @@ switch $probe {
   no_clkbuf_1 {
     puts "rtl_probe: [swap $block sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2] clkbuf_1 became clkbuf_2"
   }
+  resize_list {
+    # Each line of BGS_LIST names an instance and the master it takes
+    # (runs/r28_resize_list.py); a name with brackets is looked up escaped too
+    set db [ord::get_db]
+    set resized 0
+    set list [open $::env(BGS_LIST)]
+    while {[gets $list line] >= 0} {
+      lassign $line name master
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        puts "rtl_probe: no instance $name"
+        exit 1
+      }
+      $inst swapMaster [$db findMaster $master]
+      incr resized
+    }
+    close $list
+    puts "rtl_probe: $resized cells resized"
+  }
   default {
     puts "rtl_probe: unknown probe $probe"
     exit 1

@@ -84,8 +84,8 @@ sign-off ended `SIGNOFF FAIL bgs: 27 passed; failed: rtl`, with setup
 +0.369 ns, hold +0.094 ns, clock pin slew 145.2 ps at tt and every other
 check passing; `rtl` stopped because its random cycles moved nothing
 behind the `[[retimed]]` registers, where release 1.0's had moved most of
-it (row `bgs*:rtl` in `signoff/pending`, a `tool:` row). Thirty probes on
-copies of the databases (record r28) show that the clock network does not
+it (row `bgs*:rtl` in `signoff/pending`, a `tool:` row). Thirty-one probes
+on copies of the databases (record r28) show that the clock network does not
 decide it: r28's database with its whole `clk` tree taken out still fails,
 and release 1.0's passes without its tree. Release 1.0's own placed and
 tree-step databases fail the same way, and its global-route and final
@@ -156,9 +156,9 @@ with its row in `signoff/pending`:
   nothing behind the `[[retimed]]` registers of the span mapper (68
   registers), where release 1.0's final netlist moved 62 of them. The
   synthesised netlist is release 1.0's, `equiv` proves the final netlist
-  equal to it and `gatesim` passes. Thirty probes (record r28) show that
-  neither the clock tree, names, the cell types that r28 adds, buffers nor
-  antenna diodes decide it, and that release 1.0's own databases fail the
+  equal to it and `gatesim` passes. Thirty-one probes (record r28) show
+  that neither the clock tree, names, the cell types that r28 adds,
+  buffers, antenna diodes nor cell sizes decide it, and that release 1.0's own databases fail the
   same way before its global-route step; what lets the random cycles reach
   the span mapper there was not found. `scripts/check_synth_release.sh`
   stands in. Synthesis that keeps the 48 register bits behind
