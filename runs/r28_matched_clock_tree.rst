@@ -242,7 +242,7 @@ E9     r26's, each of its 68 ``clk`` trunk buffers      passes, as in r26
 A trunk of inverters (E9), the padding, the gate copies, the leaf buffers
 and the head buffers alone do not cause it, and the error repeats.
 
-Probes E10 to E35 ran the same way, each on 5 or 7 threads, with
+Probes E10 to E44 ran the same way, each on 4, 5 or 7 threads, with
 ``runs/r28_rtl_probe.tcl`` (``BGS_PROBE`` as named below; each database
 that the script writes was compared with the probe's by its netlist from
 ``write_verilog``, and they are equal) or with a database of an earlier
@@ -287,9 +287,42 @@ E33    r28's, one ``clkbuf_2`` made ``clkbuf_1``, the   same error
 E34    r26's, its one ``clkbuf_1`` made ``clkbuf_2``    passes, as in r26
 E35    r26's tree-step database with the 1,489 cells    same error
        that its global-route step resized given those
-       sizes (``resize_list``, the list from
-       ``runs/r28_resize_list.py``)
+       sizes (``resize_list``, list
+       ``r26_grt_resizes.txt``)
+E36    r26's, its 2,902 hold buffers and 5,902 repair   passes, 6 registers
+       and input buffers bypassed, its 7,802 diodes     unchanged
+       removed (``hold_buffers``, ``repair_buffers``,
+       ``diodes`` in turn)
+E37    r26's tree-step database, the same (2,565 and    same error
+       5,335 buffers bypassed, no diodes there)
+E38    r28's, six pairs of interchangeable gate         same error
+       inputs swapped (``pin_swaps``, list
+       ``r28_final_swaps.txt``)
+E39    r26's tree-step database, the inputs of the      passes, 6 registers
+       nine gates that its global-route step swapped    unchanged
+       swapped the same way (list
+       ``r26_grt_swaps.txt``)
+E40    E35 and E39 together                             passes, 6 unchanged
+E41    r26's tree-step database, one of those swaps:    passes, 16 unchanged
+       the NOR4 ``u_cache/_4225_`` (A, C)
+E42    the same, two: ``u_mapper/u_span/_3200_``        passes, 40 unchanged
+       (B1, C1) and ``_3207_`` (A1, A2)
+E43    the same, four: ``u_cache/_2884_``, ``_3085_``,  same error
+       ``_4048_`` and ``_4136_``
+E44    the same, two: the NAND3 ``u_axi/u_read/_748_``  passes, 5 unchanged
+       (B, C) and the XOR2 ``u_mapper/u_walk/_2050_``
+       (A, B)
 =====  ===============================================  =====================
+
+The lists are in ``runs/r28_probe_lists``: ``r26_grt_resizes.txt`` and
+``r26_grt_swaps.txt`` were written by ``runs/r28_resize_list.py`` (without
+and with ``--swaps``) from the ``write_verilog`` netlists of r26's
+``4_cts.odb`` and ``5_1_grt.odb``; ``r28_final_swaps.txt`` holds the six
+of those nine swaps that r28's final netlist has in the tree-step order,
+picked by comparing the netlists by hand. E41 to E44 took the lines of
+``r26_grt_swaps.txt`` that name their gates (``grep``). The stripped
+netlists of E36 and E37 differ in the sizes of 995 cells, the nine swaps
+and eight buffers whose names the bypass patterns do not match.
 
 What the probes show:
 
@@ -307,22 +340,48 @@ What the probes show:
   earlier synthesis (s5_abc), and a pass on the final netlist of the trial
   that followed it (a1).
 - Names (E10, E11, E22, E23), the cell types that r28 holds and r26 does
-  not (E12, E13, E33, E34), buffers and diodes (E27 to E32) and the sizes
-  that r26's global-route step chose (E35) do not move the verdict either
-  way.
+  not (E12, E13, E33, E34), buffers and diodes (E27 to E32, E36, E37) and
+  the sizes that r26's global-route step chose (E35) do not move the
+  verdict either way.
+- The order of interchangeable inputs does: on r26's tree-step database,
+  which fails, swapping the two inputs of one NOR4 in the cache (E41), of
+  two gates in the span mapper (E42), or of a NAND3 in the AXI read unit
+  and an XOR2 in the walker (E44) each makes the check pass, with 5 to 40
+  of the 68 registers left unchanged. Such a swap changes no function, so
+  whether the random cycles reach the span mapper is a matter of chance
+  in the netlist's form, not of the design's clocks or resets. Six such
+  swaps on r28's netlist (E38) did not make it pass.
 
 So the check's random cycles move the span mapper's group registers on
 some netlists of this design and not on others that are proved equal to
 them, and its hint (the clocks, each reset's level) does not hold here.
 The row ``bgs*:rtl`` in ``signoff/pending`` is therefore a ``tool:`` row.
-What in r26's global-route step lets the random cycles reach the span
-mapper was not found. ``scripts/check_synth_release.sh`` stands in for
+The flow was not changed to reach a netlist that passes: a swap chosen
+for the check's sake would change nothing in the design. ``scripts/check_synth_release.sh`` stands in for
 the check while the row is open: r28's synthesised netlist is release
 1.0's byte for byte (SHA-256), ``equiv`` proves each of r28's final
 netlists equal to it with each register's clock and edge, and release
 1.0's final netlist passed ``rtl`` (runs r24 and r26). The script fails on
 a copy of the netlist with one ``nand2_1`` made a ``nor2_1``
 (``--fault``), and on a missing netlist.
+
+Release bars
+------------
+
+``signoff run --release`` ran on r28's databases in a clean checkout at
+13147bf (r28's flow, RTL and sign-off configurations; the ``rtl`` row of
+``signoff/pending`` as a ``tool:`` row), on 8 threads, the base revision
+first and the ECO revision after it:
+
+::
+
+    SIGNOFF FAIL bgs (not signed off): 28 passed; failed: rtl; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL bgs_eco (not signed off): 29 passed; failed: rtl; not applicable: lock, rebuilt, levels, faults
+
+``rtl`` ended with the error above in both (1,786 s and 1,824 s), and
+every other check passed at the release bars, ``record`` included
+(against r28's figures in ``runs/signoff.csv``). ``rtl`` is the one item
+that keeps release 1.1 from being marked.
 
 Not measured
 ------------

@@ -72,6 +72,20 @@ proc swap {block from to} {
   return $swapped
 }
 
+# The instance that a line of a list names; a name with brackets is looked
+# up escaped too, as the database may hold it
+proc listed_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    puts "rtl_probe: no instance $name"
+    exit 1
+  }
+  return $inst
+}
+
 switch $probe {
   trunk_inverters {
     # Replace every buffer of release 1.0's clk trunk by an inverter pair
@@ -261,25 +275,41 @@ switch $probe {
   }
   resize_list {
     # Each line of BGS_LIST names an instance and the master it takes
-    # (runs/r28_resize_list.py); a name with brackets is looked up escaped too
+    # (runs/r28_resize_list.py)
     set db [ord::get_db]
     set resized 0
     set list [open $::env(BGS_LIST)]
     while {[gets $list line] >= 0} {
+      if {[string match "#*" $line]} continue
       lassign $line name master
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-      }
-      if {$inst eq "NULL"} {
-        puts "rtl_probe: no instance $name"
-        exit 1
-      }
+      set inst [listed_inst $block $name]
       $inst swapMaster [$db findMaster $master]
       incr resized
     }
     close $list
     puts "rtl_probe: $resized cells resized"
+  }
+  pin_swaps {
+    # Each line of BGS_LIST names an instance and two of its input pins,
+    # whose nets trade places (inputs of equal role, so no function changes)
+    set swapped 0
+    set list [open $::env(BGS_LIST)]
+    while {[gets $list line] >= 0} {
+      if {[string match "#*" $line]} continue
+      lassign $line name first second
+      set inst [listed_inst $block $name]
+      set a [$inst findITerm $first]
+      set b [$inst findITerm $second]
+      set net_a [$a getNet]
+      set net_b [$b getNet]
+      $a disconnect
+      $b disconnect
+      $a connect $net_b
+      $b connect $net_a
+      incr swapped
+    }
+    close $list
+    puts "rtl_probe: $swapped pin pairs swapped"
   }
   default {
     puts "rtl_probe: unknown probe $probe"

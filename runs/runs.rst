@@ -83,7 +83,7 @@ r28   01e6884  Matched inverter tree for    +0.369    0.00      +0.094    0     
                clk (3.244 ns, 0.507 ns,
                both met); sign-off FAIL on
                rtl only (a tool: row after
-               probes E1 to E35); trials
+               probes E1 to E44); trials
                m1 to m11
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 

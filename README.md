@@ -84,25 +84,31 @@ sign-off ended `SIGNOFF FAIL bgs: 27 passed; failed: rtl`, with setup
 +0.369 ns, hold +0.094 ns, clock pin slew 145.2 ps at tt and every other
 check passing; `rtl` stopped because its random cycles moved nothing
 behind the `[[retimed]]` registers, where release 1.0's had moved most of
-it (row `bgs*:rtl` in `signoff/pending`, a `tool:` row). Thirty-one probes
-on copies of the databases (record r28) show that the clock network does not
+it (row `bgs*:rtl` in `signoff/pending`, a `tool:` row). Forty probes on
+copies of the databases (record r28) show that the clock network does not
 decide it: r28's database with its whole `clk` tree taken out still fails,
 and release 1.0's passes without its tree. Release 1.0's own placed and
 tree-step databases fail the same way, and its global-route and final
 databases pass, though `equiv` proves every final netlist equal to the one
-synthesised netlist. So the check's random cycles reach the span mapper on
-some netlists of this design and not on others that are proved equal to
-them. `scripts/check_synth_release.sh` stands in while the row is open
-(`make own-checks`): r28's synthesised netlist is release 1.0's byte for
-byte, and `equiv` proves r28's final netlists equal to it.
+synthesised netlist; and release 1.0's tree-step database passes once
+the interchangeable inputs of a single NOR4 in the cache are swapped (or
+those of a NAND3 in the AXI read unit and an XOR2 in the walker). So
+whether the check's random cycles reach the span mapper is chance in the
+netlist's form, not a matter of the design's clocks or resets.
+`scripts/check_synth_release.sh` stands in while the row is open (`make
+own-checks`): r28's synthesised netlist is release 1.0's byte for byte,
+and `equiv` proves r28's final netlists equal to it.
 The ECO revision, built on r28's base, ended `SIGNOFF FAIL bgs_eco: 28
 passed; failed: rtl`, the same error, with 36 port buffers added (0.047%)
 and no cell resized or moved.
 
 `make handoff eco-handoff` on r28's databases gave HANDOFF PASS for both
-revisions. Release 1.1 is not marked: sign-off does not pass on r28's
-databases while `rtl` is open, so release 1.1 would not keep everything
-that release 1.0 met.
+revisions. `signoff run --release` on r28's databases, in a clean
+checkout at 13147bf, one configuration after the other, gave `SIGNOFF FAIL
+bgs: 28 passed; failed: rtl` and `SIGNOFF FAIL bgs_eco: 29 passed; failed:
+rtl`: every other check passes at the release bars. Release 1.1 is not
+marked: `rtl` is the one item that holds it back, and without it release
+1.1 would not keep everything that release 1.0 met.
 
 ## Targets and results
 
@@ -156,14 +162,17 @@ with its row in `signoff/pending`:
   nothing behind the `[[retimed]]` registers of the span mapper (68
   registers), where release 1.0's final netlist moved 62 of them. The
   synthesised netlist is release 1.0's, `equiv` proves the final netlist
-  equal to it and `gatesim` passes. Thirty-one probes (record r28) show
-  that neither the clock tree, names, the cell types that r28 adds,
-  buffers, antenna diodes nor cell sizes decide it, and that release 1.0's own databases fail the
-  same way before its global-route step; what lets the random cycles reach
-  the span mapper there was not found. `scripts/check_synth_release.sh`
-  stands in. Synthesis that keeps the 48 register bits behind
-  `[[retimed]]` would leave nothing there to the random cycles; it was not
-  tried on the design.
+  equal to it and `gatesim` passes. Forty probes (record r28) show that
+  neither the clock tree, names, the cell types that r28 adds, buffers,
+  antenna diodes nor cell sizes decide it; release 1.0's own databases
+  fail the same way before its global-route step, and its tree-step
+  database passes once the interchangeable inputs of one gate are
+  swapped. `scripts/check_synth_release.sh` stands in. Synthesis that
+  keeps the 48 register bits behind `[[retimed]]` would leave nothing
+  there to the random cycles. A Yosys trial on the span module alone,
+  with `keep` on the coarse flip-flops, kept the `step3` bits but lost 9
+  of `limit_x`'s 18 in the fine mapping, so it needs a synthesis step of
+  its own; it was not tried on the design.
 - Frame pace on the 768 x 128 workload frames: 1.5% over the scaled frame
   time (met at 1920 x 1088).
 
