@@ -170,9 +170,10 @@ with its row in `signoff/pending`:
   swapped. `scripts/check_synth_release.sh` stands in. Synthesis that
   keeps the 48 register bits behind `[[retimed]]` would leave nothing
   there to the random cycles. A Yosys trial on the span module alone,
-  with `keep` on the coarse flip-flops, kept the `step3` bits but lost 9
-  of `limit_x`'s 18 in the fine mapping, so it needs a synthesis step of
-  its own; it was not tried on the design.
+  with `keep` on the flip-flops after `proc`, kept the `step3` bits but
+  lost 9 of `limit_x`'s 18 (`limit_x`'s flip-flop loses the attribute in
+  the `opt -full` before the fine mapping), so it needs a synthesis step
+  of its own; it was not tried on the design.
 - Frame pace on the 768 x 128 workload frames: 1.5% over the scaled frame
   time (met at 1920 x 1088).
 
