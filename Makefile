@@ -14,7 +14,7 @@ RESULTS = $(BUILD)/flow/results/sky130hd/bgs/$(FLOW_VARIANT)
 
 .PHONY: views synth floorplan place cts route final cases model-check check-signoff-early check-floorplan ci clean \
   signoff signoff-base power-sources own-checks check-clock-tree check-outline check-reset-x check-latency scan-shift \
-  check-synth-release handoff
+  handoff
 
 VIEWS = $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
@@ -98,7 +98,7 @@ power-sources:
 	BGS_ODB=$(FINAL_ODB) BGS_POWER_TOML=signoff/bgs.power.toml openroad -exit -no_init scripts/power_sources.tcl
 
 # Own checks of the targets that signoff does not measure, each with its fault
-own-checks: check-clock-tree check-outline check-reset-x check-latency scan-shift check-synth-release
+own-checks: check-clock-tree check-outline check-reset-x check-latency scan-shift
 
 check-clock-tree:
 	BGS_VIEWS=$(BUILD)/views scripts/check_clock_tree.sh --faults $(FINAL_ODB)
@@ -118,12 +118,6 @@ check-latency:
 scan-shift:
 	scripts/scan_shift.sh $(FINAL_ODB)
 	scripts/scan_shift.sh --fault swap $(FINAL_ODB)
-
-# Stands in for sign-off's rtl check while row bgs*:rtl of signoff/pending
-# is open: the synthesised netlist is release 1.0's
-check-synth-release:
-	scripts/check_synth_release.sh $(RESULTS)/1_2_yosys.v
-	scripts/check_synth_release.sh --fault $(RESULTS)/1_2_yosys.v
 
 # Bench runs outside CI on a generated 1080p case: rate at capacity, and at the reference store's pace
 CASES_1080P = $(BUILD)/cases

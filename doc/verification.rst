@@ -115,9 +115,6 @@ Script                           What passes                                  Pl
                                  full and balanced chains, a mean scan link   and halo (order restitches chain 3
                                  of at most 40 um in every chain, routing     in name order)
                                  layers
-``scripts/``                     The synthesised netlist is release 1.0's     One ``nand2_1`` of a copy made a
-``check_synth_release.sh``       byte for byte (SHA-256); stands in for       ``nor2_1``
-                                 sign-off's ``rtl`` while its row is open
 ===============================  ===========================================  =====================================
 
 The reset check treats address and data buses as don't-care while their

@@ -44,7 +44,7 @@ module bgs_axi_read (
 
   reg        fill_active;
   reg [27:0] fill_addr;
-  reg [8:0]  fill_stride;
+  reg [8:2]  fill_stride;
   reg [3:0]  fill_burst;
   reg        stream_active;
   reg [21:0] stream_tile_q;
@@ -59,7 +59,9 @@ module bgs_axi_read (
   reg [2:0]  queue_issue_ptr;
   reg [2:0]  queue_deliver_ptr;
   reg [27:0] entry_addr [0:3];
-  reg [8:0]  entry_stride [0:3];
+  // Strides are whole words (4, or the row of a plane: width * 8 or * 4),
+  // so the queue and the fill hold only bits 8:2 of queue_stride
+  reg [8:2]  entry_stride [0:3];
   reg [2:0]  entry_slot [0:3];
   reg        entry_cur [0:3];
 
@@ -71,7 +73,7 @@ module bgs_axi_read (
   always @(posedge clk) begin
     if (queue_push) begin
       entry_addr[queue_write_ptr[1:0]]   <= queue_addr;
-      entry_stride[queue_write_ptr[1:0]] <= queue_stride;
+      entry_stride[queue_write_ptr[1:0]] <= queue_stride[8:2];
       entry_slot[queue_write_ptr[1:0]]   <= queue_slot;
       entry_cur[queue_write_ptr[1:0]]    <= queue_cur;
     end
@@ -148,7 +150,7 @@ module bgs_axi_read (
       fill_addr   <= entry_addr[queue_issue_ptr[1:0]];
       fill_stride <= entry_stride[queue_issue_ptr[1:0]];
     end else if (issue_fill) begin
-      fill_addr <= fill_addr + {19'd0, fill_stride};
+      fill_addr <= fill_addr + {19'd0, fill_stride, 2'b00};
     end
     if (stream_load) begin
       stream_tile_q <= stream_tile;

@@ -110,10 +110,13 @@ module bgs_lane (
     wire [31:0] vertical_h = compress(vertical_f[15:0], vertical_f[31:16], vertical_g[15:0]);
     wire [31:0] vertical_i = compress(vertical_h[15:0], vertical_h[31:16], vertical_g[31:16]);
 
-    // Vertical stage registers
+    // Vertical stage registers. The carry half of vertical_i is zero in its
+    // five low bits, so the sum's five low bits never carry into the filtered
+    // sample, and the sum's bit 15 is zero: each register holds only the bits
+    // that the sample reads
     wire vertical_clk;
-    reg [15:0] vertical_sum;
-    reg [15:0] vertical_carry;
+    reg [14:5] vertical_sum;
+    reg [15:5] vertical_carry;
     reg [7:0] vertical_p;
     reg vertical_inside;
     reg vertical_update;
@@ -123,8 +126,8 @@ module bgs_lane (
     bgs_clock_gate u_gate_vertical (.clk(clk), .en(horizontal_valid), .scan_en(scan_en), .gclk(vertical_clk));
 
     always @(posedge vertical_clk) begin
-        vertical_sum <= vertical_i[15:0];
-        vertical_carry <= vertical_i[31:16];
+        vertical_sum <= vertical_i[14:5];
+        vertical_carry <= vertical_i[31:21];
         vertical_p <= horizontal_p;
         vertical_inside <= horizontal_inside;
         vertical_update <= horizontal_update;
@@ -133,7 +136,7 @@ module bgs_lane (
     end
 
     // Resolve the filtered sample and the test bounds
-    wire [15:0] vertical_total = vertical_sum + vertical_carry;
+    wire [15:5] vertical_total = {1'b0, vertical_sum} + vertical_carry;
     wire [8:0] upper_bound = {1'b0, vertical_p} + {1'b0, pcfg_bg_thresh};
     wire [9:0] lower_bound = {2'b00, vertical_p} - {2'b00, pcfg_bg_thresh};
 
@@ -198,10 +201,13 @@ module bgs_lane (
     wire first_view = filter_inside & empty;
     wire [7:0] filter_at_least_one = {filter_sample[7:1], filter_sample[0] | (filter_sample == 8'd0)};
 
-    // Blend stage registers
+    // Blend stage registers. The carry half of blend_d is zero in its three
+    // low bits, so the sum's three low bits never carry into the blended
+    // sample, and the sum's bit 11 is zero: each register holds only the bits
+    // that the sample reads
     wire blend_clk;
-    reg [11:0] blend_sum;
-    reg [11:0] blend_carry;
+    reg [10:3] blend_sum;
+    reg [11:3] blend_carry;
     reg [7:0] blend_p;
     reg [7:0] blend_first_value;
     reg blend_keep;
@@ -210,8 +216,8 @@ module bgs_lane (
     bgs_clock_gate u_gate_blend (.clk(clk), .en(blend_enable), .scan_en(scan_en), .gclk(blend_clk));
 
     always @(posedge blend_clk) begin
-        blend_sum <= blend_d[11:0];
-        blend_carry <= blend_d[27:16];
+        blend_sum <= blend_d[10:3];
+        blend_carry <= blend_d[27:19];
         blend_p <= filter_p;
         blend_first_value <= filter_at_least_one;
         blend_keep <= keep;
@@ -219,7 +225,7 @@ module bgs_lane (
     end
 
     // Resolve the new panorama sample
-    wire [11:0] blend_total = blend_sum + blend_carry;
+    wire [11:3] blend_total = {1'b0, blend_sum} + blend_carry;
     wire [7:0] blended = blend_total[11:4];
     wire [7:0] blended_at_least_one = {blended[7:1], blended[0] | (blended == 8'd0)};
 

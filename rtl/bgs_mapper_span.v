@@ -171,17 +171,25 @@ module bgs_mapper_span #(
     end
   end
 
-  reg  [23:0] base_x;
-  reg  [23:0] base_y;
+  // Each span register holds only the bits that can change and that a lane
+  // reads; the constant parts are supplied where the values are used:
+  // - base bits 1:0 are zero, loaded as zero and stepped by multiples of four;
+  // - step3 bits 1:0 reach only lane 3's bits 1:0, which no lane reads, as the
+  //   base adds no carry into bit 2;
+  // - size_x ends in nine zero bits, so limit_x bits 8:0 are always 9'h1ef;
+  // - size_y ends in seven zero bits and its bits 17:16 are zero, so limit_y
+  //   bits 6:0 are always 7'h6f and its bit 17 equals its bit 16.
+  reg  [23:2] base_x;
+  reg  [23:2] base_y;
   reg  [19:0] step_x;
   reg  [19:0] step_y;
-  reg  [21:0] step3_x;
-  reg  [21:0] step3_y;
+  reg  [21:2] step3_x;
+  reg  [21:2] step3_y;
   reg         span_dpos;
   reg  [1:0]  span_plane;
   reg         span_last;
-  reg  [17:0] limit_x;
-  reg  [17:0] limit_y;
+  reg  [17:9] limit_x;
+  reg  [16:7] limit_y;
 
   always @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,20 +205,20 @@ module bgs_mapper_span #(
 
   always @(posedge out_clk) begin
     if (span_valid & (span_group != 2'd3)) begin
-      base_x <= base_x + {{2{step_x[19]}}, step_x, 2'd0};
-      base_y <= base_y + {{2{step_y[19]}}, step_y, 2'd0};
+      base_x <= base_x + {{2{step_x[19]}}, step_x};
+      base_y <= base_y + {{2{step_y[19]}}, step_y};
     end else if (form) begin
-      base_x     <= {{1{left_qx[18]}}, left_qx, 4'd0};
-      base_y     <= {{1{left_qy[18]}}, left_qy, 4'd0};
+      base_x     <= {{1{left_qx[18]}}, left_qx, 2'd0};
+      base_y     <= {{1{left_qy[18]}}, left_qy, 2'd0};
       step_x     <= delta_x;
       step_y     <= delta_y;
-      step3_x    <= triple_x;
-      step3_y    <= triple_y;
+      step3_x    <= triple_x[21:2];
+      step3_y    <= triple_y[21:2];
       span_dpos  <= left_dpos & head_dpos;
       span_plane <= head_plane;
       span_last  <= head_last & lower;
-      limit_x    <= size_x - 18'd17;
-      limit_y    <= size_y - 18'd17;
+      limit_x    <= size_x[17:9] - 9'd1;
+      limit_y    <= size_y[16:7] - 10'd1;
     end
   end
 
@@ -218,14 +226,19 @@ module bgs_mapper_span #(
   wire [23:0] lane_x [0:3];
   wire [23:0] lane_y [0:3];
 
-  assign lane_x[0] = base_x;
-  assign lane_x[1] = base_x + {{4{step_x[19]}}, step_x};
-  assign lane_x[2] = base_x + {{3{step_x[19]}}, step_x, 1'b0};
-  assign lane_x[3] = base_x + {{2{step3_x[21]}}, step3_x};
-  assign lane_y[0] = base_y;
-  assign lane_y[1] = base_y + {{4{step_y[19]}}, step_y};
-  assign lane_y[2] = base_y + {{3{step_y[19]}}, step_y, 1'b0};
-  assign lane_y[3] = base_y + {{2{step3_y[21]}}, step3_y};
+  wire [23:0] base_x_full  = {base_x, 2'b00};
+  wire [23:0] base_y_full  = {base_y, 2'b00};
+  wire [17:0] limit_x_full = {limit_x, 9'h1ef};
+  wire [17:0] limit_y_full = {limit_y[16], limit_y, 7'h6f};
+
+  assign lane_x[0] = base_x_full;
+  assign lane_x[1] = base_x_full + {{4{step_x[19]}}, step_x};
+  assign lane_x[2] = base_x_full + {{3{step_x[19]}}, step_x, 1'b0};
+  assign lane_x[3] = {base_x + {{2{step3_x[21]}}, step3_x}, 2'b00};
+  assign lane_y[0] = base_y_full;
+  assign lane_y[1] = base_y_full + {{4{step_y[19]}}, step_y};
+  assign lane_y[2] = base_y_full + {{3{step_y[19]}}, step_y, 1'b0};
+  assign lane_y[3] = {base_y + {{2{step3_y[21]}}, step3_y}, 2'b00};
 
   reg [4*COORD-1:0] clamped_x;
   reg [4*COORD-1:0] clamped_y;
@@ -242,10 +255,10 @@ module bgs_mapper_span #(
     for (lane = 0; lane < 4; lane = lane + 1) begin
       position_x = lane_x[lane][23:4];
       position_y = lane_y[lane][23:4];
-      over_x = ~position_x[19] & (position_x[18:0] > {1'b0, limit_x});
-      over_y = ~position_y[19] & (position_y[18:0] > {1'b0, limit_y});
-      bounded_x = position_x[19] ? 18'd0 : over_x ? limit_x : position_x[17:0];
-      bounded_y = position_y[19] ? 18'd0 : over_y ? limit_y : position_y[17:0];
+      over_x = ~position_x[19] & (position_x[18:0] > {1'b0, limit_x_full});
+      over_y = ~position_y[19] & (position_y[18:0] > {1'b0, limit_y_full});
+      bounded_x = position_x[19] ? 18'd0 : over_x ? limit_x_full : position_x[17:0];
+      bounded_y = position_y[19] ? 18'd0 : over_y ? limit_y_full : position_y[17:0];
       clamped_x[COORD*lane +: COORD] = bounded_x[COORD-1:0];
       clamped_y[COORD*lane +: COORD] = bounded_y[COORD-1:0];
       lane_inside[lane] = span_dpos & ~position_x[19] & ~over_x & ~position_y[19] & ~over_y;

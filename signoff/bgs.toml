@@ -78,9 +78,3 @@ reason = "the AXI interface fixes them: 16-byte beats in INCR bursts of one leng
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "m_axi_bid", "m_axi_bresp[0]", "m_axi_rid[1]", "m_axi_rid[2]", "m_axi_rid[3]", "m_axi_rlast", "m_axi_rresp[0]"]
 reason = "word registers decode no byte address, the slave ignores burst and protection, htrans[1] alone tells a transfer, the master uses one write ID and read IDs 0 and 1, response bit 1 alone marks SLVERR and DECERR, and the read unit counts the beats of its fixed-length bursts"
-
-# Register bits that synthesis removed
-
-[[retimed]]
-registers = ["g_lane*.u_lane.blend_sum", "g_lane*.u_lane.vertical_sum", "u_mapper.u_span.limit_x", "u_mapper.u_span.limit_y", "u_mapper.u_span.step3_x", "u_mapper.u_span.step3_y"]
-reason = "Yosys removed the low bits of these registers during optimization (48 bits in all, run r09), so what they feed is compared by the random runs"
