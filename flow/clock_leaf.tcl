@@ -5,9 +5,28 @@ set ::bgs_leaf_span 120.0
 set ::bgs_leaf_size 16
 set ::bgs_direct_size 0
 
-# Pick the leaf buffer by register count
-proc bgs_leaf_master {count} {
-  if {$count <= 8} {
+# A leaf whose registers spread over a box of more than this half
+# perimeter (um) gets a clkbuf_16 whatever its count
+set ::bgs_leaf_spread 150.0
+
+# Half perimeter of the box around a leaf's clock pins, in um
+proc bgs_leaf_half_perimeter {leaf} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm $leaf {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+}
+
+# Pick the leaf buffer by register count and spread
+proc bgs_leaf_master {leaf} {
+  if {[llength $leaf] <= 8 && [bgs_leaf_half_perimeter $leaf] <= $::bgs_leaf_spread} {
     return sky130_fd_sc_hd__clkbuf_8
   }
   return sky130_fd_sc_hd__clkbuf_16
@@ -35,7 +54,7 @@ proc bgs_build_leaves {} {
     }
     foreach leaf $leaves {
       lassign [bgs_mean_xy $leaf] x y
-      set master [bgs_leaf_master [llength $leaf]]
+      set master [bgs_leaf_master $leaf]
       set net [bgs_clock_buffer $master "clock_leaf[incr buffers]" $head_net $x $y]
       foreach iterm $leaf {
         $iterm connect $net

@@ -293,13 +293,18 @@ bgs_legalize_padding
 # a padding buffer's 0.2 to 0.3 ns, so the residue of up to half a step that
 # the second pass leaves closes.
 # clkinv_1 is left out, because at a tap's load it would slew over the
-# clock transition limit.
+# clock transition limit. clkinv_2 is taken only for a load of at most
+# 0.04 pF: above that it slews so far past its model's 0.25 ns input slew
+# that the heads behind it slow too (run r29: taps 510 and 511 as clkinv_2
+# at about 0.068 pF slewed 0.67 ns, their head buffers took up to 0.50 ns,
+# and the registers behind them were the latest, at 3.579 ns).
 set ::bgs_tap_models {
   16 {0.113 0.875}
   8 {0.111 1.453}
   4 {0.112 2.601}
   2 {0.121 4.519}
 }
+set ::bgs_tap_small_load 0.04
 
 proc bgs_slow_taps {target latencies} {
   set slowed 0
@@ -330,6 +335,7 @@ proc bgs_slow_taps {target latencies} {
     set chosen $size
     dict for {candidate model} $::bgs_tap_models {
       lassign $model candidate_a candidate_b
+      if {$candidate == 2 && $load > $::bgs_tap_small_load} continue
       if {$candidate < $size && $candidate_a + $candidate_b * $load - $delay <= $early + 0.02} {
         set chosen $candidate
       }
