@@ -233,6 +233,14 @@ corrected RTL without the pass (62,034 cells). Sign-off's timing was not
 run on trial a1. The flow's own final report finds setup met on every
 path but those from ``scan_en``, which sign-off holds by case analysis.
 
+The error had one cause on every netlist: synthesis removed 48 register
+bits that the RTL held in the lanes and the span mapper, so those
+registers stood behind ``[[retimed]]`` and what they feed rested on the
+random cycles, which reached it on some netlists and not on others (record
+r28). Since 012a782 the RTL keeps only the bits that remain, there is no
+``[[retimed]]`` list, and ``rtl`` passes on the synthesised and the placed
+netlists with one point on the random cycles (record r30).
+
 Full-adder cells stay out of the mapping. With the kit's full and half
 adders (trial s3_stock, 51,381 cells), the floating-point accumulator of
 the solver missed the clock by 7.8 ns at the slow corner after placement.
