@@ -349,3 +349,39 @@ databases), the trials of record r28 on r26's placement, and run r28.
        path down to a level-2 repeater (1.605 of 3.229 ns) and gets
        0.153 ns of credit (record r28); r28's sign-off has setup
        +0.369 ns and hold +0.094 ns.
+
+Proof of the RTL for release 1.1
+--------------------------------
+
+Sign-off's ``rtl`` check failed on both revisions of run r28. The finding
+and its fix are in record r30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The proof of the RTL was incomplete. Synthesis removes 48 register
+       bits that the RTL held (the lanes' low sum bits, the span mapper's
+       constant limit bits and unread ``step3`` bits), so those registers
+       were listed behind ``[[retimed]]`` and what they feed rested on
+       the check's random runs. On r28's netlists those runs moved none of
+       the 68 span-mapper registers behind them and the check failed;
+       whether they did was chance in the netlist's form (record r28,
+       probes E1 to E44), so release 1.0's pass rested on it too.
+     - High
+     - The RTL keeps in each register only the bits that can change and
+       that something reads, and supplies the constant parts where the
+       values are used (012a782); the AXI read unit's strides likewise.
+       ``[[retimed]]`` is removed from both configurations. One point
+       stays on the random cycles, ``u_axi.u_address.fill_tx[7]``: the
+       cache's tile column is 7 bits, and the address unit, synthesised on
+       its own with an 8-bit port, keeps the flip-flop.
+     - Record r30: ``rtl`` on the synthesised, the placed and a placed
+       netlist with swapped gate inputs (P4 to P6) passes with that one
+       point; run r30's sign-off of both revisions.

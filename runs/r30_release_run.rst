@@ -118,7 +118,9 @@ the old netlist does there. P4 to P6 list no point behind ``[[retimed]]``,
 which is gone, and the same single point on the synthesised netlist, the
 placed one and the placed one with a swap that made release 1.0's
 tree-step database pass in record r28: the verdict no longer depends on
-the netlist's form. The one point that stays,
+the netlist's form. Run r30's synthesised netlist and placed database are
+byte for byte r29's (MD5 of ``1_2_yosys.v`` and ``3_place.odb``), since
+8fa8864 changes only the tree steps, so P4 to P6 hold for r30. The one point that stays,
 ``u_axi.u_address.fill_tx[7]``, is the top bit of the address unit's tile
 column: the cache's ``fill_req_tx[7]`` is a register that only ever loads
 0 (its tile columns are 7 bits), so the address unit's bit loads 0 too,
@@ -187,3 +189,78 @@ route of 8fa8864's flow with 8 threads: both aims met at global route
 latest pins are the stream FIFO's pointers and the cache's ``issue_p``,
 its earliest the stream FIFO's entry 13. Run r30 is the full run of
 8fa8864.
+
+Run r30
+-------
+
+One ``make signoff CORES=8 SIGNOFF_ARGS=--record`` in a clean checkout at
+8fa8864 on 8 threads built both revisions from synthesis, signed both off
+and ran every own check, followed by ``make handoff eco-handoff`` in the
+same checkout. r30's tree-step and global-route databases are byte for
+byte trial t1's (MD5), so the table above holds for r30.
+
+Base revision:
+
+::
+
+    SIGNOFF PASS bgs: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS  rtl          7 of 7 items passed, 1558 s
+            note: not a full proof: 1 of 51862 compare points rest on 20000 random cycles (u_axi.u_address.fill_tx[7])
+    clock_tree: clk insertion max 3.313 ns, min 2.779 ns, mean 3.055 ns, skew 0.534 ns
+    clock_tree: clk parts behind a gate, largest of each: trunk 2.727 ns, gate 0.447 ns, leaf 0.355 ns (budget 2.2, 0.5, 0.5), 1 buffers below a gate
+    clock_tree: hclk insertion max 2.443 ns, min 2.135 ns, mean 2.273 ns, skew 0.307 ns
+    CLOCK TREE PASS
+    OUTLINE PASS
+    LATENCY PASS
+    SCAN SHIFT PASS
+
+The own checks ``check_reset_x.sh``, ``check_latency.sh``,
+``scan_shift.sh``, ``check_outline.sh`` and ``check_clock_tree.sh`` passed
+and each caught its planted faults. From global route to the final
+database the insertion delay fell by 0.176 ns and the skew grew by
+0.106 ns (r28: 0.174 ns and 0.069 ns); the skew's growth is over the
+0.052 ns that review C1 took, and the final skew still meets 0.7 ns.
+
+=============================================  ==============  ============  ============
+Figure (base revision, sign-off unless named)  r24, r26        r28           r30
+                                               (release 1.0)
+=============================================  ==============  ============  ============
+Verdict                                        PASS            FAIL (rtl)    PASS
+Setup slack at ss                              +0.283 ns       +0.369 ns     +0.363 ns
+Hold slack at ff                               +0.070 ns       +0.094 ns     +0.122 ns
+``clk`` insertion at ss (own check)            4.323 ns        3.244 ns      3.313 ns
+``clk`` skew at ss (own check)                 0.786 ns        0.507 ns      0.534 ns
+Worst clock pin slew at tt                     117.6 ps        145.2 ps      121.3 ps
+Port register skew                             0.223 ns        0.186 ns      0.181 ns
+Cells after synthesis                          55,840          55,840        55,994
+Power at ss, workload activity                 137.5 mW        139.1 mW      139.6 mW
+Static IR drop, VDD                            1.083%          1.077%        1.079%
+Utilization of the core                        45.28%          45.20%        45.28%
+Router and DRC violations                      0               0             0
+``rtl`` points on the random cycles            89 of 52,002    stopped       1 of 51,862
+=============================================  ==============  ============  ============
+
+The release 1.0 figures are r24's, which r26 repeated; its ``rtl`` figure
+is r26's (r24's notes were not kept), with 6 of the 68 registers behind
+``[[retimed]]`` never changed in its random cycles.
+
+ECO revision, built by the same ``make signoff`` on r30's base:
+
+::
+
+    SIGNOFF PASS bgs_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    check_eco_share: 43 cells changed, 0.056% of the base cells (limit 3%)
+    check_eco_flops: 35 port registers, 0 moved, 0 with a changed clock leaf or scan position
+    ECO SHARE PASS
+    ECO FLOPS PASS
+    ECO PINS PASS
+    CLOCK TREE PASS
+
+Sign-off's ``frozen`` counts 36 cells added (the port buffers under the
+new ``ref_*`` pins), none removed, resized or moved, and 74 nets routed
+again; ``check_eco_share.sh`` counts 43 added cells, the 36 buffers and
+their antenna diodes. The ECO's worst setup path at ss is the
+``m_axi_arready`` input into the AXI read unit's address slice, at
++0.087 ns under the ECO revision's 55% input budget (r28's ECO: +0.369 ns,
+whose worst path lay elsewhere); hold is +0.122 ns at ff. The tree is the
+base revision's (3.313 ns, 0.534 ns).

@@ -85,6 +85,17 @@ r28   01e6884  Matched inverter tree for    +0.369    0.00      +0.094    0     
                rtl only (a tool: row after
                probes E1 to E44); trials
                m1 to m11
+r29   012a782  RTL registers without the    --        --        --        0         --   2.49
+               removed bits; tree missed
+               review C1's aims at global
+               route (3.579 ns, 0.517 ns);
+               stopped in detailed routing
+r30   8fa8864  Both revisions from one      +0.363    0.00      +0.122    0         0    2.49
+               make signoff; tap and leaf
+               fixes (trial t1); SIGNOFF
+               PASS for bgs and bgs_eco,
+               rtl among them, recorded;
+               release 1.1
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 
 The WNS of r02 and r03 is the flow's report after ``repair_design``, before
@@ -110,12 +121,14 @@ there), ``r10_outline_probe.rst``, ``r11_scan_order.rst``,
 ``r22_closing_run.rst``, ``r23_closing_run.rst``,
 ``r23_clock_leaf_trial.rst``, ``r24_closing_run.rst``,
 ``r25_padding_trials.rst``, ``r26_release_rebuild.rst``,
-``r27_clock_trace.rst``, ``r28_matched_clock_tree.rst``.
+``r27_clock_trace.rst``, ``r28_matched_clock_tree.rst``,
+``r30_release_run.rst`` (r29 and trial t1 are described there).
 r18's area is trial s2_nf's synthesis, and its overflow that of trunk T4's
 global route on r17's placement (the trials at a density of 0.55
 overflowed). r19's
 stages before global routing ran at ab72985. r13's to r17's and r19's WNS
 and hold are sign-off's (setup at ss, hold at ff), and
 their DRC column is the router's count; the kit's KLayout deck found no
-marker in any of them. r24's to r26's and r28's WNS and hold are sign-off's too, and their
-DRC column sign-off's count of router violations. r27 built nothing.
+marker in any of them. r24's to r26's, r28's and r30's WNS and hold are sign-off's too, and their
+DRC column sign-off's count of router violations. r27 built nothing. r29's
+overflow is its global route's.
