@@ -12,7 +12,8 @@ Pins
 ----
 
 The pin centres of run r24's base revision, measured on its final
-database, are given below. Pins on the south and north edges are on met2,
+database, are given below; run r30's (release 1.1) are the same, pin for
+pin. Pins on the south and north edges are on met2,
 those on the east and west edges on met3, reaching 0.485 um (met2) and
 0.8 um (met3) in from the edge.
 
@@ -48,10 +49,12 @@ shift       Both      20 MHz             Scan shift on ``clk`` and ``hclk``
 ==========  ========  =================  =====================================
 
 The specification allows 3.5 ns of ``clk`` insertion delay inside the block
-and 0.7 ns of skew at the slow corner. Run r24's final database has
-3.906 ns on average (4.323 ns at most) and 0.786 ns of skew, so both are
-missed, and sign-off reads a mean arrival of 3.886 ns at the port
-registers. The vector and reference
+and 0.7 ns of skew at the slow corner. Run r30's final database (release
+1.1) has 3.055 ns on average (3.313 ns at most) and 0.534 ns of skew, so
+both are met, and sign-off reads a mean arrival of 3.043 ns at the port
+registers. Release 1.0 (run r24) had 3.906 ns on average, 4.323 ns at
+most and 0.786 ns of skew, both missed, with a mean arrival of 3.886 ns
+at the port registers. The vector and reference
 streams are synchronous to the pre-analysis engine and the reference store,
 so you must balance their clock leaves with this insertion delay. The
 timing model gives the exact figure of each revision.
@@ -122,10 +125,11 @@ so no chip wire can cross it.
 
 The block's static IR drop is held within 2% of 1.6 V, or 32 mV a rail,
 measured from these pins. The drop of the chip's grid up to the pins adds
-to it, so it must come out of the chip's own share. Sign-off of run r24
-reads 137.5 mW at ss with the bench's workload activity (83.6 mW of it in
-the SRAMs, 8 mW each, an estimate from the specification), or 86 mA at
-1.6 V, and a drop of 17.3 mV (1.082%) on VDD and 17.0 mV on VSS.
+to it, so it must come out of the chip's own share. Sign-off of run r30
+reads 139.6 mW at ss with the bench's workload activity (83.6 mW of it in
+the SRAMs, 8 mW each, an estimate from the specification), or 87 mA at
+1.6 V, and a drop of 17.3 mV (1.079%) on VDD and 17.0 mV on VSS (release
+1.0, run r24: 137.5 mW, 17.3 mV and 17.0 mV).
 
 Scan
 ----
@@ -217,40 +221,44 @@ inputs, so a fabric without the slice needs the ECO revision.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-Both revisions' figures come from run r24 (release 1.0): sign-off and the
+Both revisions' figures come from run r30 (release 1.1): sign-off and the
 own checks on each revision's final database, from one ``make signoff``
-in a clean checkout at 2527334. Run r26 built the same commit again with
-the same figures; ``signoff run --release`` passed on both revisions'
-databases of r26, and the hand-off views of release 1.0 were written
-from them.
+in a clean checkout at 8fa8864. Release 1.0's (run r24, 2527334) are
+beside them.
 
-============================================  ==========================  ==========================
-Figure                                        Base revision (r24)         ECO revision (r24)
-============================================  ==========================  ==========================
-Sign-off verdict                              PASS (``bgs``)              PASS (``bgs_eco``)
-Setup slack, worst mode and corner            +0.283 ns                   +0.283 ns
-Hold slack, worst mode and corner             +0.070 ns                   +0.070 ns
-``clk`` insertion delay, max at ss            4.323 ns                    4.323 ns
-``clk`` skew at ss                            0.786 ns                    0.786 ns
-Router and DRC violations                     0                           0
-Pins over the slew or load limit              0                           0
-Power at ss, workload activity                137.5 mW                    137.6 mW
-Static IR drop, VDD                           17.3 mV (1.083%)            17.3 mV (1.083%)
-Standard cells added, resized or moved                                    47 of 76,694 (0.061%)
-Nets routed again                                                         72
-============================================  ==========================  ==========================
+============================================  ==================  ==================  ==================
+Figure                                        Base revision       ECO revision        Base revision
+                                              (r30)               (r30)               (r24, release 1.0)
+============================================  ==================  ==================  ==================
+Sign-off verdict                              PASS (``bgs``)      PASS (``bgs_eco``)  PASS (``bgs``)
+Setup slack, worst mode and corner            +0.363 ns           +0.087 ns           +0.283 ns
+Hold slack, worst mode and corner             +0.122 ns           +0.122 ns           +0.070 ns
+``clk`` insertion delay, max at ss            3.313 ns            3.313 ns            4.323 ns
+``clk`` skew at ss                            0.534 ns            0.534 ns            0.786 ns
+Router and DRC violations                     0                   0                   0
+Pins over the slew or load limit              0                   0                   0
+Power at ss, workload activity                139.6 mW            139.6 mW            137.5 mW
+Static IR drop, VDD                           17.3 mV (1.079%)    17.3 mV (1.079%)    17.3 mV (1.083%)
+Standard cells added, resized or moved                            43 of 76,412                            
+                                                                  (0.056%)
+Nets routed again                                                 74
+============================================  ==================  ==================  ==================
+
+The ECO revision's worst setup path is the ``m_axi_arready`` input into
+the AXI read unit's address slice, under its 55% input budget.
 
 On the ECO revision, sign-off's ``sdc`` check reads the budgets of the
 revision table, and ``frozen`` finds no change to the clock tree, the
 logic, the ports, the outline, the pins other than ``ref_*``, the place of
-any cell, or met5 and its vias. The 47 changed cells are the 36 buffers
-under the new pins and 11 antenna diodes on their new wires.
+any cell, or met5 and its vias. The 43 changed cells of run r30 are the
+36 buffers under the new pins and the antenna diodes on their new wires.
 
 Balance the leaves of the pre-analysis engine and the reference store
-against the ``clk`` insertion delay of the revision that you use, 3.91 ns
-on average and 4.323 ns at most at ss (sign-off's mean arrival at the port
-registers is 3.886 ns). Both miss the specification's 3.5 ns. The ECO does
-not touch the tree, so both revisions have the same one.
+against the ``clk`` insertion delay of the revision that you use, 3.055 ns
+on average and 3.313 ns at most at ss in release 1.1 (sign-off's mean
+arrival at the port registers is 3.043 ns), within the specification's
+3.5 ns. The ECO does not touch the tree, so both revisions have the same
+one.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -258,7 +266,8 @@ Hand-off views
 ``make handoff`` writes the base revision's views into ``build/handoff``
 and ``make eco-handoff`` the ECO revision's into ``build/handoff_eco``
 (``scripts/handoff.sh``). They are built from the final databases and are
-never committed.
+never committed. Release 1.1's views were written from run r30's
+databases (HANDOFF PASS for both revisions).
 
 ==============================  =====================================================
 File                            Content

@@ -264,3 +264,23 @@ their antenna diodes. The ECO's worst setup path at ss is the
 +0.087 ns under the ECO revision's 55% input budget (r28's ECO: +0.369 ns,
 whose worst path lay elsewhere); hold is +0.122 ns at ff. The tree is the
 base revision's (3.313 ns, 0.534 ns).
+
+Hand-off and release bars
+-------------------------
+
+``make handoff eco-handoff`` in r30's checkout after its sign-off:
+``HANDOFF PASS`` for ``build/handoff`` and ``build/handoff_eco``.
+
+``signoff run --release`` ran on r30's databases in a clean checkout at
+44d579c (8fa8864's flow, RTL, scripts and sign-off configurations, with
+r30's figures in ``runs/signoff.csv``), on 8 threads, each with its own
+``--out``, the base revision first and the ECO revision after it:
+
+::
+
+    SIGNOFF PASS bgs: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS bgs_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``rtl`` passed in both with the one point named above on the random
+cycles, and ``record`` compared each revision's figures with r30's.
+Release 1.1 is marked in the README as commit 8fa8864, run r30.

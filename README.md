@@ -8,9 +8,9 @@ current frame's background back into the panorama. It is one flat block in
 sky130hd at 78 MHz, with seven SRAM macros, an AXI4 master, a vector input,
 a reference output and an AHB-Lite register slave.
 
-![Layout](runs/r24_layout.png)
+![Layout](runs/r30_layout.png)
 
-The picture is run r24's GDS of the base revision, drawn by
+The picture is run r30's GDS of the base revision (release 1.1), drawn by
 `scripts/gds_picture.py`: the four turned tile banks in a row above the AXI
 strip on the south edge, the sums array and the vector store in the east
 column, and the logic between them.
@@ -67,135 +67,125 @@ figure, cause and attempts (rows in `signoff/pending`; see Status):
 - frame pace on the 768 x 128 workload frames, 1.5% over the scaled frame
   time (met at 1920 x 1088).
 
-Release 1.0 is built from 2527334, not from the head. Since then the flow
-builds a matched inverter tree for `clk` (01e6884), the ECO's own timing
-reads every routed net's parasitics, and the clock check also fails on a
-clock pin behind an odd number of inversions.
+Release 1.0 is built from 2527334, not from the head; release 1.1 below
+replaces it.
 
-## Release 1.1: matched clock tree, not yet released
+## Release 1.1: commit 8fa8864, run r30
 
-Run r28 (`runs/r28_matched_clock_tree.rst`) is one `make signoff CORES=8
-SIGNOFF_ARGS=--record` in a clean checkout at 01e6884, whose `clk` tree is
-the matched inverter tree of "Specification of bgs", section "Clock tree".
-Both `clk` limits are met on its final database: 3.244 ns of insertion
-delay and 0.507 ns of skew (`scripts/check_clock_tree.sh`, CLOCK TREE
-PASS), against release 1.0's 4.323 ns and 0.786 ns. The base revision's
-sign-off ended `SIGNOFF FAIL bgs: 27 passed; failed: rtl`, with setup
-+0.369 ns, hold +0.094 ns, clock pin slew 145.2 ps at tt and every other
-check passing; `rtl` stopped because its random cycles moved nothing
-behind the `[[retimed]]` registers, where release 1.0's had moved most of
-it (row `bgs*:rtl` in `signoff/pending`, a `tool:` row). Forty probes on
-copies of the databases (record r28) show that the clock network does not
-decide it: r28's database with its whole `clk` tree taken out still fails,
-and release 1.0's passes without its tree. Release 1.0's own placed and
-tree-step databases fail the same way, and its global-route and final
-databases pass, though `equiv` proves every final netlist equal to the one
-synthesised netlist; and release 1.0's tree-step database passes once
-the interchangeable inputs of a single NOR4 in the cache are swapped (or
-those of a NAND3 in the AXI read unit and an XOR2 in the walker). So
-whether the check's random cycles reach the span mapper is chance in the
-netlist's form, not a matter of the design's clocks or resets.
-`scripts/check_synth_release.sh` stands in while the row is open (`make
-own-checks`): r28's synthesised netlist is release 1.0's byte for byte,
-and `equiv` proves r28's final netlists equal to it.
-The ECO revision, built on r28's base, ended `SIGNOFF FAIL bgs_eco: 28
-passed; failed: rtl`, the same error, with 36 port buffers added (0.047%)
-and no cell resized or moved.
+Run r30 (`runs/r30_release_run.rst`) is one `make signoff CORES=8
+SIGNOFF_ARGS=--record` in a clean checkout at 8fa8864 on 8 threads, which
+built both revisions from synthesis, signed both off and ran every own
+check, followed by `make handoff eco-handoff` in the same checkout:
 
-`make handoff eco-handoff` on r28's databases gave HANDOFF PASS for both
-revisions. `signoff run --release` on r28's databases, in a clean
-checkout at 13147bf, one configuration after the other, gave `SIGNOFF FAIL
-bgs: 28 passed; failed: rtl` and `SIGNOFF FAIL bgs_eco: 29 passed; failed:
-rtl`: every other check passes at the release bars. Release 1.1 is not
-marked: `rtl` is the one item that holds it back, and without it release
-1.1 would not keep everything that release 1.0 met.
+- Base revision: **SIGNOFF PASS** for `bgs`, 28 checks with `rtl` among
+  them (1 of 51,862 compare points on the random cycles, and no
+  `[[retimed]]` list), setup +0.363 ns at ss and hold +0.122 ns at ff,
+  `clk` insertion delay 3.313 ns and skew 0.534 ns at ss (both limits met,
+  `scripts/check_clock_tree.sh`), worst clock pin slew 121.3 ps at tt.
+- ECO revision: **SIGNOFF PASS** for `bgs_eco`, 29 checks, among them
+  `frozen` and `rtl`, with setup +0.087 ns at ss (the `m_axi_arready`
+  input under the ECO's 55% budget) and hold +0.122 ns at ff. 36 port
+  buffers were added with their antenna diodes (43 of 76,412 cells,
+  0.056%), none resized or moved.
+- Hand-off views of both revisions from r30's databases (`make handoff
+  eco-handoff`): HANDOFF PASS for both.
+- `signoff run --release` on r30's databases, in a clean checkout at
+  44d579c (8fa8864's flow, RTL, scripts and sign-off configurations, with
+  r30's figures in `runs/signoff.csv`), one configuration after the other:
+  `SIGNOFF PASS bgs: 29 passed` and `SIGNOFF PASS bgs_eco: 30 passed`
+  (not applicable: `lock`, since a clean checkout has no lock beside it,
+  and `frozen` for the base, `rebuilt`, `levels`, `faults`).
+
+**Release 1.1 is commit 8fa8864 (run r30).** It meets every target of the
+specification but one, frame pace on the 768 x 128 workload frames (1.5%
+over the scaled frame time, met at 1920 x 1088; row in
+`signoff/pending`).
+
+Release 1.1 keeps everything that release 1.0 met and meets both `clk`
+limits that release 1.0 missed. Since release 1.0:
+
+- the flow builds a matched inverter tree for `clk` (01e6884, run r28);
+- the RTL keeps in each register only the bits that can change and that
+  something reads (012a782). Run r28's sign-off had failed on `rtl`
+  because synthesis removed 48 register bits of the lanes and the span
+  mapper that the RTL held, so those registers stood behind
+  `[[retimed]]` and what they feed rested on the check's random cycles,
+  which reached it on some netlists and not on others (records r28 and
+  r30). Release 1.0's pass rested on that too;
+- the tree's tap pass no longer slows a tap with a `clkinv_2` above
+  0.04 pF, and spread leaves get a `clkbuf_16` (8fa8864), after run r29
+  of 012a782 missed review C1's aims at global route and was stopped.
 
 ## Targets and results
 
-Figures come from run r24 (base revision) unless the row names another
-run. The runs and their commits are in `runs/runs.rst`.
+Figures come from run r30 (base revision, release 1.1) unless the row names
+another run. The runs and their commits are in `runs/runs.rst`; release
+1.0's figures are in `runs/r24_closing_run.rst`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner, setup +0.283 ns | r24 |
-| Hold, every corner | 50 ps uncertainty | met, +0.070 ns at ff (sign-off `slack`) | r24 |
-| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`, r19) | r24, r19 |
+| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner, setup +0.363 ns | r30 |
+| Hold, every corner | 50 ps uncertainty | met, +0.122 ns at ff (sign-off `slack`) | r30 |
+| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`, r19) | r30, r19 |
 | Frame pace at the reference store's rate | both passes within a 30 frames/s frame time | met at 1920 x 1088 (`make pace-1080p`); missed by 1.5% on the 768 x 128 workload frames (`make pace-workload`) | bench, r19 |
-| Cell count | about 37,000 planned, 111,000 ceiling | 55,840 after synthesis (sign-off `size` passes) | r24 |
-| Outline | 1.5:1, 46% utilization, die at most 6,530,000 um2 | die 3,117.42 x 2,083.52 um (6,495,207 um2, goal met); 45.28% of the core (met, `scripts/check_outline.sh`) | r24 |
-| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r24 |
-| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 4.323 ns and 0.786 ns on the final database, both missed (`scripts/check_clock_tree.sh`); `hclk` 2.387 ns, 0.215 ns. Run r28's matched tree: `clk` 3.244 ns and 0.507 ns, both met; `hclk` 2.586 ns, 0.283 ns (not released) | r24, r28 |
-| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 117.6 ps, 0.223 ns (sign-off `clocks`) | r24 |
-| Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r24 |
-| LVS, DRC | clean | clean | r24 |
-| Antenna ratio | kit's rules | met | r24 |
-| Slew, capacitance | Liberty's and the SDC's limits | met (sign-off `electrical`, 19 of 19) | r24 |
-| Static IR drop per rail | 2% | 1.083% (17.3 mV), met (sign-off `ir`) | r24 |
-| Power at ss, workload activity | | 137.5 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r24 |
-| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`); on r28 `rtl` stops in its random cycles (a `tool:` row) and `scripts/check_synth_release.sh` stands in | r24, r28 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.67% of lines, 99.43% of branches; 27 of 30 and 15 of 20 | r24 |
-| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r24 |
-| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv` at 2527334 (the head's file holds run r28's); ECO revision below | r24 |
+| Cell count | about 37,000 planned, 111,000 ceiling | 55,994 after synthesis (sign-off `size` passes) | r30 |
+| Outline | 1.5:1, 46% utilization, die at most 6,530,000 um2 | die 3,117.42 x 2,083.52 um (6,495,207 um2, goal met); 45.28% of the core (met, `scripts/check_outline.sh`) | r30 |
+| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r30 |
+| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 3.313 ns and 0.534 ns, both met; `hclk` 2.443 ns, 0.307 ns (`scripts/check_clock_tree.sh`). Release 1.0 (r24): `clk` 4.323 ns and 0.786 ns, both missed | r30, r24 |
+| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 121.3 ps, 0.181 ns (sign-off `clocks`) | r30 |
+| Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r30 |
+| LVS, DRC | clean | clean | r30 |
+| Antenna ratio | kit's rules | met | r30 |
+| Slew, capacitance | Liberty's and the SDC's limits | met (sign-off `electrical`, 19 of 19) | r30 |
+| Static IR drop per rail | 2% | 1.079% (17.3 mV), met (sign-off `ir`) | r30 |
+| Power at ss, workload activity | | 139.6 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r30 |
+| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`); `rtl` leaves 1 of 51,862 compare points to its random cycles (`u_axi.u_address.fill_tx[7]`, record r30) | r30 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.67% of lines, 99.43% of branches; 27 of 30 and 15 of 20 | r30 |
+| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r30 |
+| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv`; ECO revision below | r30 |
 
-ECO revision, run r24:
+ECO revision, run r30:
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off of `bgs_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded in `runs/signoff.csv` at 2527334 |
-| Setup, hold under the late budgets | met | +0.283 ns at ss, +0.070 ns at ff |
-| Standard cells added, resized or moved | at most 3% | 47 of 76,694 (0.061%): 36 port buffers and 11 antenna diodes added, none resized or moved (`scripts/check_eco_share.sh`) |
+| Sign-off of `bgs_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded in `runs/signoff.csv` |
+| Setup, hold under the late budgets | met | +0.087 ns at ss (`m_axi_arready` into the AXI read unit's address slice), +0.122 ns at ff |
+| Standard cells added, resized or moved | at most 3% | 43 of 76,412 (0.056%): 36 port buffers and their antenna diodes added, none resized or moved (`scripts/check_eco_share.sh`) |
 | `ref_*` pins | north edge, north-west region | met, x = 230.2 to 391.2 um (`scripts/check_eco_pins.sh`) |
 | Port registers' clock leaves and scan positions | unchanged | met, no register moved (`scripts/check_eco_flops.sh`) |
-| Clock tree on the ECO database | 3.5 ns, 0.7 ns | 4.323 ns and 0.786 ns, both missed (the base revision's tree) |
+| Clock tree on the ECO database | 3.5 ns, 0.7 ns | 3.313 ns and 0.534 ns, both met (the base revision's tree) |
 | Utilization, scan shift on the ECO database | 45% to 47%; every chain | met (`scripts/check_outline.sh`, `scripts/scan_shift.sh`) |
 
 ## Status
 
-Both revisions are signed off by the sign-off command (runs r24 and r26,
-release 1.0). Release 1.0 misses the `clk` insertion delay (4.323 ns
-against 3.5 ns) and skew (0.786 ns against 0.7 ns): five attempts on its
-tree missed them (records r18, r21's taps, r23's leaf trial and r25), and
-the matched tree of run r28 meets both. What stays open at the head, each
-with its row in `signoff/pending`:
+Both revisions of release 1.1 (8fa8864, run r30) are signed off by the
+sign-off command, at the release bars too. Release 1.0 (2527334, runs
+r24 and r26) missed the `clk` insertion delay (4.323 ns against 3.5 ns) and
+skew (0.786 ns against 0.7 ns); release 1.1 meets both (3.313 ns,
+0.534 ns). What stays open at the head, with its row in `signoff/pending`:
 
-- `rtl` on run r28's netlists (a `tool:` row): the random cycles moved
-  nothing behind the `[[retimed]]` registers of the span mapper (68
-  registers), where release 1.0's final netlist moved 62 of them. The
-  synthesised netlist is release 1.0's, `equiv` proves the final netlist
-  equal to it and `gatesim` passes. Forty probes (record r28) show that
-  neither the clock tree, names, the cell types that r28 adds, buffers,
-  antenna diodes nor cell sizes decide it; release 1.0's own databases
-  fail the same way before its global-route step, and its tree-step
-  database passes once the interchangeable inputs of one gate are
-  swapped. `scripts/check_synth_release.sh` stands in. Synthesis that
-  keeps the 48 register bits behind `[[retimed]]` would leave nothing
-  there to the random cycles. A Yosys trial on the span module alone,
-  with `keep` on the flip-flops after `proc`, kept the `step3` bits but
-  lost 9 of `limit_x`'s 18 (`limit_x`'s flip-flop loses the attribute in
-  the `opt -full` before the fine mapping), so it needs a synthesis step
-  of its own; it was not tried on the design.
 - Frame pace on the 768 x 128 workload frames: 1.5% over the scaled frame
   time (met at 1920 x 1088).
 
 Known weaknesses, without a pending row:
 
+- Sign-off's `rtl` leaves one compare point to its random cycles,
+  `u_axi.u_address.fill_tx[7]`: the cache's tile columns are 7 bits, so
+  the bit only ever loads 0, but the address unit is synthesised as a
+  module of its own with an 8-bit port and keeps the flip-flop (record
+  r30). It is not behind `[[retimed]]`.
 - Eight mutants survive the bench. `doc/testbench.rst` gives, for each,
   why no port shows it (six of them) or that no run moved a port (93 and
   110), from port traces over 17 runs.
-- In release 1.0, clock taps drive up to 113 loads, and 72 clock pins of
-  r24 slew up to 1.23 ns at ss in the flow's extraction against 1.5 ns.
-  The matched tree's taps drive at most 8 heads, and the SDC now holds
-  every clock net to 0.75 ns at ss (sign-off `electrical` passes on r28).
-- The matched tree's trunk, with its padding, takes up to 2.619 ns against
-  its budget of 2.2 ns (r28). The skew at global route depends on the
-  padding's tails (0.438 ns in trial m7, 0.490 ns in m10 with the same
-  steps), and the tree's nets are routed without their wide rule in global
+- The matched tree's trunk, with its padding, takes up to 2.727 ns against
+  its budget of 2.2 ns (r30; the gate and leaf parts stay within theirs,
+  so the insertion delay meets 3.5 ns). From global route to the final
+  database r30's skew grew by 0.106 ns, against the 0.052 ns that design
+  review C1 took for its aim (r28: 0.069 ns); the final skew meets
+  0.7 ns. The tree's nets are routed without their wide rule in global
   routing. The root stands at the centre of the heads, east of bank 3,
   not in the channel between banks 2 and 3 as first planned, and the
   `ref_*` registers stay where placement puts them (design review C3).
-- Trial m7's placement estimate had 32 flip-flop clock pins at up to
-  152 ps at tt; sign-off measured 145.2 ps on r28. Trial m10 gives spread
-  leaves a `clkbuf_16` (133 ps) and is not in the flow.
 - In release 1.0 the ECO's own timing misses the wire parasitics of 156
   lane nets whose names differ between sign-off's SPEF and the flow's
   database (none on a port path). The ECO now reads them and stops if a
