@@ -140,6 +140,8 @@ that the 16 x 16 block at luma ``(16*col + 8, 16*row + 8)`` of this frame is
 found at that position plus ``(dx/4, dy/4)`` in the previous frame. A vector
 whose block lies outside the frame (``16*col >= W`` or ``16*row >= H``) is
 ignored; the word 0xFFFFFFFF is such a vector and ends an empty frame.
+Because ``col`` has 7 bits, vectors name blocks in the left 2,048 samples
+only, so the motion of a wider frame is estimated from that part.
 
 Centred integers, with ``W`` and ``H`` of the vector's frame::
 

@@ -137,12 +137,15 @@ Offset  Name            Access  Fields
         (to 0x09C)              IEEE 754 binary32
 0x0A0   FRAME_COUNT     RO      (core) frames completed since reset
 0x0A4   VECTOR_COUNT    RO      (core) 15:0 pass 1 accepted, 31:16 pass 2 accepted
-0x0A8   FILL_COUNT      RO      (core) tile fills of the last completed frame
-0x0AC   READ_BEATS      RO      (core) AXI read beats of the last completed frame
+0x0A8   FILL_COUNT      RO      (core) tile fills requested from the end of the
+                                previous frame's passes to the end of the last
+                                completed frame's
+0x0AC   READ_BEATS      RO      (core) AXI read beats received in the same
+                                interval
 ======  ==============  ======  ==================================================
 
 Every write to COMMAND crosses to the core. A write with START 0 gets
-OKAY and does nothing.
+OKAY and does nothing. A read of COMMAND returns 0 with no wait state.
 
 The STATUS bits are set as follows.
 

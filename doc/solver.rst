@@ -49,7 +49,9 @@ nonnegative integer ``S`` with leading one at bit ``L`` into
 Operation  Result
 =========  ==================================================================
 FMA, FMS   ``c + a*b`` and ``c - a*b``, written over ``c``. If ``a`` or
-           ``b`` is zero, the result is ``c`` unchanged. Otherwise the
+           ``b`` is zero, the result is ``c`` unchanged. If ``c`` is zero,
+           the result is ``norm(ma*mb, ea+eb, s)`` with the product's sign.
+           Otherwise the
            product ``ma*mb`` is exact (64 bits, exponent ``ea+eb``) and ``c``
            is taken as ``mc << 32`` with exponent ``ec-32``. The operand with
            the smaller exponent is shifted right by the difference, and the
@@ -71,7 +73,8 @@ FTOX       A number to a signed fixed-point integer with ``f`` fraction bits
            ``sticky`` is 1 when any bit was shifted out.
 FTOI       A number to IEEE binary32 (``MOTION``). The fraction is
            ``m[30:8]`` and the biased exponent is ``E = e + 158``. ``E <= 0``
-           gives +0 and ``E >= 255`` gives infinity with the sign.
+           gives +0 and ``E >= 255`` gives infinity with the sign. Zero
+           gives +0.
 IMAP       IEEE binary32 ``MAPi`` of the frame's set to a number. A zero
            exponent field gives zero (subnormals flush), otherwise
            ``m = {1, fraction, 8'b0}`` and ``e = E - 158``. An exponent field
