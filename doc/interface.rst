@@ -218,7 +218,10 @@ covers the synchronizer on either clock and the crossing handshake.
 second ``hclk`` edge after its release is taken. It clears the
 configuration registers, IRQ_STATUS and IRQ_ENABLE. The core sees it
 one ``hclk`` edge later, through a register on ``hclk`` and a two-stage
-synchronizer on ``clk``, and drops a request from the
-AHB side that it has not acknowledged. A configuration copy already under
-way completes from holding registers that ``hresetn`` does not clear. Its
-minimum length is 2 ``hclk`` cycles.
+synchronizer on ``clk``. A request from the AHB side that has already
+entered the core's synchronizer when ``hresetn`` falls can still be carried
+out, with the address, access kind and data of its own access, which the
+AHB side holds until its next request. Any other request is dropped. A
+configuration copy under way therefore completes from holding registers
+that ``hresetn`` does not clear, and only a write of COMMAND with START 1
+starts a frame. The minimum length of ``hresetn`` is 2 ``hclk`` cycles.

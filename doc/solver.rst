@@ -113,8 +113,9 @@ After reset the program writes ``M`` = identity and the prediction of no
 motion (``p0 = p4 = 4 * 2^16``, the others 0) and then polls, in this
 order of priority:
 
-#. A pending ``frame_open`` while no frame is between its opening and the
-   end of its second solve and ``intake_busy`` is low: it sets
+#. The oldest ``frame_open`` not yet taken, while no frame is between its
+   opening and the end of its second solve, no mapped frame waits for the
+   passes and ``intake_busy`` is low: it sets
    ``intake_set``, clears words ``64*k`` to ``64*k+28`` and 128 to 156,
    converts ``MAP0`` to ``MAP8`` into ``M`` when the set's ``LOAD_MAP`` is
    1, loads the prediction into the intake and pulses ``intake_open``.
@@ -216,7 +217,9 @@ Output                    Meaning
 ``st_motion``             ``MOTION0`` to ``MOTION7`` of the last successful
                           second solve, 0 after reset
 ``st_vector_count``       ``pass2_count`` in bits 31:16 and
-                          ``pass1_count`` in 15:0, each taken at its pulse
+                          ``pass1_count`` in 15:0 of the last solved
+                          frame, both taken when its second solve
+                          completes, 0 after reset
 ``st_frame_count``        Frames whose passes ended since reset
 ``st_fallback``           ``STATUS.FALLBACK``: pass 2 of the last solved
                           frame ran in fallback

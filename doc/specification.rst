@@ -773,9 +773,10 @@ with ``set_false_path -hold``, and the two always cover the same endpoints.
        32 of ``resp_data``, ``busy`` (2), ``frame_open``, ``frame_set``,
        ``resp_error`` and the enables of the two sets' clock gates
      - A single bit crosses into a two-stage synchronizer. The register
-       side holds the request bundle (``hold_cfg``, ``req_index``,
-       ``req_start``, ``req_write``) from the request toggle until the
-       acknowledge returns, and the core loads it only on the synchronized
+       side loads the request bundle (``hold_cfg``, ``req_index``,
+       ``req_start``, ``req_write``) when it raises the request and holds
+       it until it raises the next one, after the acknowledge has fallen,
+       also across ``hresetn``. The core loads it only on the synchronized
        request.
    * - From ``rst_n``
      - 19, 3,853

@@ -139,8 +139,8 @@ set_output_delay {*}$hclk_outside -max [expr {0.40 * $hclk_period}] [get_ports {
 set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Crossings between clk and hclk go only through two-stage synchronizers and
-# bundled data held stable by the request and acknowledge handshake, so the
-# bound is a maximum delay and the hold check is cut.
+# bundled data that the AHB side loads with each request and holds until the
+# next one, so the bound is a maximum delay and the hold check is cut.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

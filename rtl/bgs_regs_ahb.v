@@ -86,11 +86,25 @@ module bgs_regs_ahb (
     end
   end
 
-  // Capture the core request
+  // Capture the address phase of a core access
+  reg access_write;
+  reg [3:0] access_index;
+
   always @(posedge hclk) begin
     if (!pending && !req) begin
-      req_write <= ahb_hwrite;
-      req_index <= is_command ? 4'd13 : (is_status ? 4'd12 : word[3:0]);
+      access_write <= ahb_hwrite;
+      access_index <= is_command ? 4'd13 : (is_status ? 4'd12 : word[3:0]);
+    end
+  end
+
+  // Load the request bundle at the launch and hold it to the next launch.
+  // The core can still see a request for two clk cycles after hresetn has
+  // cleared it, so the bundle must not follow the bus once pending and req
+  // are cleared.
+  always @(posedge hclk) begin
+    if (launch) begin
+      req_write <= access_write;
+      req_index <= access_index;
     end
   end
 
@@ -260,7 +274,7 @@ module bgs_regs_ahb (
   // Keep the holding registers out of reset, so that hresetn during a copy cannot change the set being written.
   wire hold_clk;
 
-  bgs_clock_gate u_gate_hold (.clk(hclk), .en(launch & req_write), .scan_en(scan_en), .gclk(hold_clk));
+  bgs_clock_gate u_gate_hold (.clk(hclk), .en(launch & access_write), .scan_en(scan_en), .gclk(hold_clk));
 
   always @(posedge hold_clk) begin
     hold_cfg <= cfg_all;

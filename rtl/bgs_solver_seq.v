@@ -111,8 +111,11 @@ module bgs_solver_seq (
   reg  [27:0] ir;
   reg  [4:0]  index;
   reg  [1:0]  bank;
-  reg         frame_set_held;
-  reg         open_pending;
+  reg  [1:0]  open_count;
+  reg         open_first;
+  reg         open_second;
+  reg  [15:0] pass1_total;
+  reg  [15:0] pass2_total;
   reg         in_frame;
   reg         pass1_flag;
   reg         pass2_flag;
@@ -154,15 +157,15 @@ module bgs_solver_seq (
 
   // Branch conditions
   wire [7:0] min_count = (icfg_min_vectors < 8'd4) ? 8'd4 : icfg_min_vectors;
-  wire count_check = second ? (st_vector_count[31:16] >= 16'd4)
-                            : (st_vector_count[15:0] >= {8'd0, min_count});
+  wire count_check = second ? (pass2_total >= 16'd4)
+                            : (pass1_total >= {8'd0, min_count});
   reg  count_ok;
   reg  condition;
 
   always @(*) begin
     case (field_a[3:0])
       4'd0: condition = 1'b1;
-      4'd1: condition = open_pending & ~in_frame & ~intake_busy;
+      4'd1: condition = (open_count != 2'd0) & ~in_frame & ~coef_pending & ~intake_busy;
       4'd2: condition = pass1_flag;
       4'd3: condition = pass2_flag;
       4'd4: condition = coef_pending & ~st_passes_busy;
@@ -357,8 +360,11 @@ module bgs_solver_seq (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank <= 2'd0;
-      frame_set_held <= 1'b0;
-      open_pending <= 1'b0;
+      open_count <= 2'd0;
+      open_first <= 1'b0;
+      open_second <= 1'b0;
+      pass1_total <= 16'd0;
+      pass2_total <= 16'd0;
       in_frame <= 1'b0;
       intake_set <= 1'b0;
       pass1_flag <= 1'b0;
@@ -396,24 +402,42 @@ module bgs_solver_seq (
       // Register the vector count test; the counts settle long before the branch
       count_ok <= count_check;
 
-      // Events from the other units
-      if (frame_open) begin
-        frame_set_held <= frame_set;
-      end
-      if (frame_open) begin
-        open_pending <= 1'b1;
-      end else if (sig_open) begin
-        open_pending <= 1'b0;
-      end
+      // Queue the opens in order until the program takes them
+      case ({frame_open, sig_open})
+        2'b10: begin
+          open_count <= open_count + 2'd1;
+          if (open_count == 2'd0) begin
+            open_first <= frame_set;
+          end else begin
+            open_second <= frame_set;
+          end
+        end
+        2'b01: begin
+          open_count <= open_count - 2'd1;
+          open_first <= open_second;
+        end
+        2'b11: begin
+          if (open_count == 2'd1) begin
+            open_first <= frame_set;
+          end else begin
+            open_first <= open_second;
+            open_second <= frame_set;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // Keep the pass counts for the program until the solve completes
       if (pass1_done) begin
         pass1_flag <= 1'b1;
-        st_vector_count[15:0] <= pass1_count;
+        pass1_total <= pass1_count;
       end else if (sig_take1) begin
         pass1_flag <= 1'b0;
       end
       if (pass2_done) begin
         pass2_flag <= 1'b1;
-        st_vector_count[31:16] <= pass2_count;
+        pass2_total <= pass2_count;
       end else if (sig_take2) begin
         pass2_flag <= 1'b0;
       end
@@ -427,9 +451,9 @@ module bgs_solver_seq (
 
       // Signals of the microprogram
       if (sig_open) begin
-        intake_set <= frame_set_held;
+        intake_set <= open_first;
         in_frame <= 1'b1;
-        bank <= {1'b0, frame_set_held};
+        bank <= {1'b0, open_first};
       end
       if (sig_take1) begin
         second <= 1'b0;
@@ -451,6 +475,7 @@ module bgs_solver_seq (
         failed <= signals[7];
         st_fallback <= pass2_fallback;
         st_solve_failed <= signals[7];
+        st_vector_count <= {pass2_total, pass1_total};
       end
       if (sig_bank) begin
         bank <= {1'b0, intake_set};

@@ -54,7 +54,7 @@ reason = "the synchronized core reset also clears the AHB side's copy of the cor
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_ahb.hold_cfg", "u_regs.u_ahb.req_index", "u_regs.u_ahb.req_start", "u_regs.u_ahb.req_write"]
-reason = "the AHB side holds the configuration copy, the register index and the access kind from the request toggle until the acknowledge returns, and the core loads them only on the synchronized request"
+reason = "the AHB side loads the configuration copy, the START bit, the register index and the access kind when it raises the request and holds them until it raises the next one, which waits for the acknowledge to fall, and the core loads them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
