@@ -124,7 +124,8 @@ order of priority:
    ``pass2_start`` with ``pass2_fallback`` 1 and the intake's prediction
    unchanged.
 #. ``pass2_done``: the second solve. On success the program writes
-   ``MOTION`` (FTOI of ``h``), stores the prediction of the next frame
+   ``MOTION`` (FTOI of ``h``), in its next step ``st_vector_count``,
+   ``st_fallback`` and ``st_solve_failed``, stores the prediction of the next frame
    (FTOX of ``h``) and composes ``M``. Then, in both cases, it normalizes
    ``M``, forms ``M'`` and writes the 18 coefficients into the set's area.
 #. A mapped frame while the passes are idle: it writes the 18 coefficients

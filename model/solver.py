@@ -190,7 +190,7 @@ class Machine:
         if select == prog.CC_ALWAYS:
             value = True
         elif select == prog.CC_OPEN:
-            value = self.open_pending and not self.in_frame
+            value = self.open_pending and not self.in_frame and not self.coef_pending
         elif select == prog.CC_PASS1:
             value = self.pass1_flag
         elif select == prog.CC_PASS2:

@@ -371,10 +371,10 @@ def build():
     for i in range(8):
         asm.ftoi(TEMP["MOT%d" % i], h[i])
     asm.block(OP_MOTION, TEMP["MOT0"])
+    asm.sig(SIG_SOLVED)
     for i in range(8):
         asm.ftox(p[i], h[i], P_FORMAT[i], 0)
     composition(asm)
-    asm.sig(SIG_SOLVED)
     asm.br(CC_ALWAYS, "map")
 
     asm.label("fail2")
