@@ -6,6 +6,16 @@ module tb_bgs_solver;
 
   localparam RECORD = 128;
   localparam MAX_FRAMES = 32;
+  localparam TEST_SEQUENCE = 0;
+  localparam TEST_OPENS = 1;
+  localparam TEST_COUNT = 2;
+  localparam EVENT_OPEN = 0;
+  localparam EVENT_PASS2 = 1;
+  localparam EVENT_RELEASE = 2;
+
+  // The eight MOTION words are written one a cycle, so the status of a solve
+  // may take this many cycles to appear, and no longer.
+  localparam COMPLETION_CYCLES = 16;
 
   reg          clk;
   reg          rst_n;
@@ -57,6 +67,13 @@ module tb_bgs_solver;
   integer      errors;
   integer      cycle;
   integer      seed;
+  integer      test;
+  integer      verbose;
+  integer      shown;
+  integer      show_limit;
+  integer      epoch;
+  integer      deadline;
+  reg          stuck;
 
   bgs_solver dut (
     .clk              (clk),
@@ -141,6 +158,9 @@ module tb_bgs_solver;
   integer failures;
   integer expected_failures;
   integer i;
+  reg     open_sets [0:MAX_FRAMES-1];
+  reg     passes_sets [0:MAX_FRAMES-1];
+  reg     release_sets [0:MAX_FRAMES-1];
 
   task check;
     input ok;
@@ -149,15 +169,27 @@ module tb_bgs_solver;
     begin
       if (!ok) begin
         errors = errors + 1;
-        $display("BENCH FAIL %0s, frame %0d, cycle %0d", what, frame, cycle);
+        if (shown < show_limit) begin
+          $display("BENCH FAIL %0s, frame %0d, cycle %0d", what, frame, cycle);
+        end
+        shown = shown + 1;
       end
     end
   endtask
 
+  // The intake tests pass 1 against the prediction it opened with
+  reg in_pass1;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      in_pass1 = 1'b0;
+    end else begin
       if (pred_we) begin
         pred_buffer[pred_index] <= pred_data;
+        check(!in_pass1, "prediction written in pass 1", opens - 1);
+      end
+      if (pass1_done) begin
+        in_pass1 = 1'b0;
       end
       if (coef_we) begin
         coef_buffer[coef_index] <= coef_data;
@@ -175,7 +207,11 @@ module tb_bgs_solver;
           check(st_vector_count == ((word(opens - 1, 115) << 16) | word(opens - 1, 114)), "vector count", opens - 1);
         end
         check(intake_set == opens % 2, "intake set", opens);
-        $display("frame %0d open at cycle %0d", opens, cycle);
+        if (verbose) begin
+          $display("frame %0d open at cycle %0d", opens, cycle);
+        end
+        open_sets[opens] = intake_set;
+        in_pass1 = 1'b1;
         opens = opens + 1;
       end
       if (pass2_start) begin
@@ -185,7 +221,9 @@ module tb_bgs_solver;
             check(pred_buffer[i] == word(starts2, 77 + i), "first solution", starts2);
           end
         end
-        $display("frame %0d pass 2 start, fallback %0d, cycle %0d", starts2, pass2_fallback, cycle);
+        if (verbose) begin
+          $display("frame %0d pass 2 start, fallback %0d, cycle %0d", starts2, pass2_fallback, cycle);
+        end
         starts2 = starts2 + 1;
       end
       if (ev_solve_failed) begin
@@ -197,11 +235,15 @@ module tb_bgs_solver;
         end
         check(passes_update == word(passes, 104), "passes update", passes);
         check(passes_set == passes % 2, "passes set", passes);
-        $display("frame %0d passes start, update %0d, cycle %0d", passes, passes_update, cycle);
+        if (verbose) begin
+          $display("frame %0d passes start, update %0d, cycle %0d", passes, passes_update, cycle);
+        end
+        passes_sets[passes] = passes_set;
         passes = passes + 1;
       end
       if (set_release) begin
         check(release_set == released % 2, "release set", released);
+        release_sets[released] = release_set;
         released = released + 1;
       end
     end
@@ -227,18 +269,27 @@ module tb_bgs_solver;
     end
   end
 
-  // Passes: hold each frame for a while, sometimes long enough for the next solve to wait
+  // Passes: hold each frame for a while, sometimes long enough for the next solve to wait.
+  // A bench reset ends the hold without passes_done, so that the next run
+  // never sees the previous run's frame end.
   integer hold;
+  integer held;
+  integer hold_epoch;
   initial begin
     passes_done = 1'b0;
     forever begin
       @(posedge clk) #1;
       if (passes_start) begin
+        hold_epoch = epoch;
         hold = ($random(seed) & 1) ? 50 + ($random(seed) & 255) : 20000 + ($random(seed) & 16383);
-        repeat (hold) @(posedge clk) #1;
-        passes_done = 1'b1;
-        @(posedge clk) #1;
-        passes_done = 1'b0;
+        for (held = 0; held < hold && hold_epoch == epoch; held = held + 1) begin
+          @(posedge clk) #1;
+        end
+        if (hold_epoch == epoch) begin
+          passes_done = 1'b1;
+          @(posedge clk) #1;
+          passes_done = 1'b0;
+        end
       end
     end
   end
@@ -276,9 +327,411 @@ module tb_bgs_solver;
     end
   endtask
 
+  // Status of the last solved frame, watched every cycle
+  integer     watched;
+  integer     status_index;
+  reg [255:0] motion_old;
+  reg [255:0] motion_new;
+  reg [255:0] motion_seen;
+  reg [31:0]  count_old;
+  reg [31:0]  count_new;
+  reg [31:0]  count_seen;
+  reg         fallback_old;
+  reg         fallback_new;
+  reg         fallback_seen;
+  reg         failed_old;
+  reg         failed_new;
+  reg         failed_seen;
+  integer     motion_first;
+  integer     motion_last;
+  integer     count_at;
+  integer     fallback_at;
+  integer     failed_at;
+  integer     event_at;
+  integer     pass2_at;
+  integer     first_change;
+  integer     last_change;
+
+  task status_fail;
+    input [8*16-1:0] name;
+    input [31:0] value;
+    input [31:0] old_value;
+    input [31:0] new_value;
+    begin
+      errors = errors + 1;
+      $display("BENCH FAIL %0s 0x%08x at cycle %0d, frame %0d goes from 0x%08x to 0x%08x",
+               name, value, cycle, watched, old_value, new_value);
+    end
+  endtask
+
+  // Expect frame k's status after the status of frame k-1
+  task status_expect;
+    input integer frame;
+    begin
+      if (frame == 0) begin
+        motion_old = 256'd0;
+        count_old = 32'd0;
+        fallback_old = 1'b0;
+        failed_old = 1'b0;
+      end else begin
+        for (status_index = 0; status_index < 8; status_index = status_index + 1) begin
+          motion_old[32*status_index +: 32] = word(frame - 1, 105 + status_index);
+        end
+        count_old = {word(frame - 1, 115), 16'd0} | word(frame - 1, 114);
+        fallback_old = word(frame - 1, 113);
+        failed_old = word(frame - 1, 85);
+      end
+      for (status_index = 0; status_index < 8; status_index = status_index + 1) begin
+        motion_new[32*status_index +: 32] = word(frame, 105 + status_index);
+      end
+      count_new = {word(frame, 115), 16'd0} | word(frame, 114);
+      fallback_new = word(frame, 113);
+      failed_new = word(frame, 85);
+
+      check(st_motion == motion_old, "motion before the solve", frame);
+      check(st_vector_count == count_old, "vector count before the solve", frame);
+      check(st_fallback == fallback_old, "fallback flag before the solve", frame);
+      check(st_solve_failed == failed_old, "solve failed flag before the solve", frame);
+      motion_seen = st_motion;
+      count_seen = st_vector_count;
+      fallback_seen = st_fallback;
+      failed_seen = st_solve_failed;
+      motion_first = -1;
+      motion_last = -1;
+      count_at = -1;
+      fallback_at = -1;
+      failed_at = -1;
+      event_at = -1;
+      pass2_at = -1;
+    end
+  endtask
+
+  // Widen the window of changes by one
+  task status_window;
+    input integer at;
+    begin
+      if (at >= 0) begin
+        if (first_change < 0 || at < first_change) begin
+          first_change = at;
+        end
+        if (at > last_change) begin
+          last_change = at;
+        end
+      end
+    end
+  endtask
+
+  // Name one change in a report line
+  task status_item;
+    input [8*16-1:0] name;
+    input integer at;
+    begin
+      if (at >= 0) begin
+        $write(", %0s at %0d", name, at);
+      end
+    end
+  endtask
+
+  // Require a change after pass 2 and not before a failed solve
+  task status_order;
+    input [8*16-1:0] name;
+    input integer at;
+    begin
+      if (at >= 0 && at <= pass2_at) begin
+        errors = errors + 1;
+        $display("BENCH FAIL frame %0d %0s changed at cycle %0d, before its pass 2 ended at cycle %0d",
+                 watched, name, at, pass2_at);
+      end else if (at >= 0 && event_at >= 0 && at < event_at) begin
+        errors = errors + 1;
+        $display("BENCH FAIL frame %0d %0s changed at cycle %0d, %0d cycles before its solve failed",
+                 watched, name, at, event_at - at);
+      end
+    end
+  endtask
+
+  // Judge where the watched frame's status changed
+  task status_close;
+    begin
+      check(st_motion == motion_new, "motion after the solve", watched);
+      check(st_vector_count == count_new, "vector count after the solve", watched);
+      check(st_fallback == fallback_new, "fallback flag after the solve", watched);
+      check(st_solve_failed == failed_new, "solve failed flag after the solve", watched);
+
+      $write("frame %0d status: pass 2 ended at %0d", watched, pass2_at);
+      if (count_at >= 0) begin
+        $write(", VECTOR_COUNT 0x%08x to 0x%08x at %0d", count_old, count_new, count_at);
+      end else begin
+        $write(", VECTOR_COUNT 0x%08x kept", count_new);
+      end
+      if (motion_first >= 0) begin
+        $write(", MOTION at %0d to %0d", motion_first, motion_last);
+      end
+      status_item("FALLBACK", fallback_at);
+      status_item("SOLVE_FAILED", failed_at);
+      status_item("ev_solve_failed", event_at);
+      $display("");
+
+      status_order("VECTOR_COUNT", count_at);
+      status_order("MOTION", motion_first);
+      status_order("FALLBACK", fallback_at);
+      status_order("SOLVE_FAILED", failed_at);
+
+      first_change = -1;
+      last_change = -1;
+      status_window(motion_first);
+      status_window(motion_last);
+      status_window(count_at);
+      status_window(fallback_at);
+      status_window(failed_at);
+      status_window(event_at);
+      if (last_change - first_change > COMPLETION_CYCLES) begin
+        errors = errors + 1;
+        $display("BENCH FAIL frame %0d status changed over %0d cycles, from %0d to %0d, not at one solve completion",
+                 watched, last_change - first_change, first_change, last_change);
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      watched = -1;
+    end else if (test == TEST_COUNT) begin
+      if (intake_open) begin
+        if (watched >= 0) begin
+          status_close;
+        end
+        watched = watched + 1;
+        status_expect(watched);
+      end
+      if (watched >= 0) begin
+        if (pass2_done) begin
+          pass2_at = cycle;
+        end
+        if (ev_solve_failed) begin
+          event_at = cycle;
+        end
+
+        // Record each change, which may only go from the old to the new value
+        if (st_vector_count != count_seen) begin
+          if (st_vector_count == count_new && count_at < 0) begin
+            count_at = cycle;
+          end else begin
+            status_fail("VECTOR_COUNT", st_vector_count, count_old, count_new);
+          end
+          count_seen = st_vector_count;
+        end
+        if (st_fallback != fallback_seen) begin
+          if (st_fallback == fallback_new && fallback_at < 0) begin
+            fallback_at = cycle;
+          end else begin
+            status_fail("FALLBACK", st_fallback, fallback_old, fallback_new);
+          end
+          fallback_seen = st_fallback;
+        end
+        if (st_solve_failed != failed_seen) begin
+          if (st_solve_failed == failed_new && failed_at < 0) begin
+            failed_at = cycle;
+          end else begin
+            status_fail("SOLVE_FAILED", st_solve_failed, failed_old, failed_new);
+          end
+          failed_seen = st_solve_failed;
+        end
+        for (status_index = 0; status_index < 8; status_index = status_index + 1) begin
+          if (st_motion[32*status_index +: 32] != motion_seen[32*status_index +: 32]) begin
+            if (st_motion[32*status_index +: 32] == motion_new[32*status_index +: 32]
+                && motion_seen[32*status_index +: 32] == motion_old[32*status_index +: 32]) begin
+              if (motion_first < 0) begin
+                motion_first = cycle;
+              end
+              motion_last = cycle;
+            end else begin
+              status_fail("MOTION word", st_motion[32*status_index +: 32],
+                          motion_old[32*status_index +: 32], motion_new[32*status_index +: 32]);
+            end
+          end
+        end
+        motion_seen = st_motion;
+      end
+    end
+  end
+
+  // Reset the solver and the bench
+  task restart;
+    begin
+      rst_n = 1'b0;
+      epoch = epoch + 1;
+      frame_open = 1'b0;
+      pass1_done = 1'b0;
+      pass2_done = 1'b0;
+      acc_valid = 1'b0;
+      repeat (8) @(posedge clk) #1;
+      set_busy = 2'b00;
+      opens = 0;
+      starts2 = 0;
+      passes = 0;
+      released = 0;
+      failures = 0;
+      stuck = 1'b0;
+      cycle = 0;
+      rst_n = 1'b1;
+    end
+  endtask
+
+  // Copy a frame's configuration into a set
+  task load_set;
+    input integer set;
+    input integer frame;
+    begin
+      set_control[set] = word(frame, 0);
+      for (i = 0; i < 9; i = i + 1) begin
+        set_map[set][32*i +: 32] = word(frame, 1 + i);
+      end
+    end
+  endtask
+
+  task open_frame;
+    input integer set;
+    begin
+      frame_open = 1'b1;
+      frame_set = set;
+      @(posedge clk) #1;
+      frame_open = 1'b0;
+    end
+  endtask
+
+  function integer event_count;
+    input integer kind;
+    begin
+      event_count = (kind == EVENT_OPEN) ? opens : (kind == EVENT_PASS2) ? starts2 : released;
+    end
+  endfunction
+
+  // Wait for an event of a frame, or give up at the deadline
+  task await;
+    input integer kind;
+    input integer frame;
+    begin
+      while (!stuck && event_count(kind) <= frame) begin
+        if (cycle > deadline) begin
+          stuck = 1'b1;
+          errors = errors + 1;
+          $display("BENCH FAIL frame %0d: no %0s by cycle %0d",
+                   frame, (kind == EVENT_OPEN) ? "intake open" : (kind == EVENT_PASS2) ? "pass 2 start" : "set release",
+                   deadline);
+        end else begin
+          @(posedge clk) #1;
+        end
+      end
+    end
+  endtask
+
+  // Play the intake for one frame in the set that its intake opened
+  task drive_frame;
+    input integer frame;
+    begin
+      await(EVENT_OPEN, frame);
+      if (!stuck) begin
+        send_sums(frame, 10, open_sets[frame] * 64);
+        repeat (8) @(posedge clk) #1;
+        pass1_done = 1'b1;
+        pass1_count = word(frame, 114);
+        @(posedge clk) #1;
+        pass1_done = 1'b0;
+      end
+
+      await(EVENT_PASS2, frame);
+      if (!stuck) begin
+        send_sums(frame, 39, 8'd128);
+        repeat (8) @(posedge clk) #1;
+        pass2_done = 1'b1;
+        pass2_count = word(frame, 115);
+        @(posedge clk) #1;
+        pass2_done = 1'b0;
+      end
+    end
+  endtask
+
+  // Open frames 0 and 1 a gap apart before the program polls for an open
+  integer opens_failed;
+  integer opens_first_fail;
+  integer opens_last_fail;
+
+  task two_opens;
+    input integer gap;
+    integer errors_before;
+    begin
+      errors_before = errors;
+      shown = 0;
+      show_limit = (opens_failed == 0) ? 32'h7fffffff : 0;
+      restart;
+      deadline = 200000;
+      load_set(0, 0);
+      @(posedge clk) #1;
+      open_frame(0);
+      load_set(1, 1);
+      repeat (gap - 1) @(posedge clk) #1;
+      open_frame(1);
+
+      drive_frame(0);
+      drive_frame(1);
+      await(EVENT_RELEASE, 1);
+
+      $write("gap %0d: intake sets", gap);
+      for (i = 0; i < opens; i = i + 1) begin
+        $write(" %0d", open_sets[i]);
+      end
+      $write(", passes sets");
+      for (i = 0; i < passes; i = i + 1) begin
+        $write(" %0d", passes_sets[i]);
+      end
+      $write(", released");
+      for (i = 0; i < released; i = i + 1) begin
+        $write(" %0d", release_sets[i]);
+      end
+      if (errors == errors_before) begin
+        $display(", done by cycle %0d", cycle);
+      end else begin
+        $display(", %0d errors", errors - errors_before);
+        opens_failed = opens_failed + 1;
+        if (opens_first_fail < 0) begin
+          opens_first_fail = gap;
+        end
+        opens_last_fail = gap;
+      end
+    end
+  endtask
+
+  // Replay the frames one after another and watch the status every cycle
+  task status_at_solve;
+    integer frame;
+    begin
+      restart;
+      for (frame = 0; frame < frame_total; frame = frame + 1) begin
+        while (set_busy[frame % 2]) @(posedge clk) #1;
+        load_set(frame % 2, frame);
+        open_frame(frame % 2);
+        deadline = cycle + 200000;
+        drive_frame(frame);
+      end
+      await(EVENT_RELEASE, frame_total - 1);
+      status_close;
+    end
+  endtask
+
   integer n;
+  integer gap;
+  integer gaps;
+  integer errors_before;
   initial begin
     errors = 0;
+    test = TEST_SEQUENCE;
+    verbose = 1;
+    shown = 0;
+    show_limit = 32'h7fffffff;
+    epoch = 0;
+    stuck = 1'b0;
+    deadline = 0;
+    watched = -1;
     opens = 0;
     starts2 = 0;
     passes = 0;
@@ -354,6 +807,43 @@ module tb_bgs_solver;
     check(!st_passes_busy, "passes idle", frame_total);
     if (errors == 0) begin
       $display("%0d frames in %0d cycles, %0d accumulation cycles held by the solver", frame_total, cycle, stalls);
+    end else begin
+      $display("frame sequence: %0d errors", errors);
+    end
+
+    // Two opens before the program takes the first
+    $display("two opens after rst_n, gaps of 1 to 60 cycles and 70 to 200 in steps of 10");
+    test = TEST_OPENS;
+    verbose = 0;
+    opens_failed = 0;
+    opens_first_fail = -1;
+    opens_last_fail = -1;
+    gaps = 0;
+    for (gap = 1; gap <= 200; gap = gap + ((gap < 60) ? 1 : 10)) begin
+      two_opens(gap);
+      gaps = gaps + 1;
+    end
+    if (opens_failed == 0) begin
+      $display("two opens after rst_n: pass at all %0d gaps", gaps);
+    end else begin
+      $display("two opens after rst_n: failed at %0d of %0d gaps, from %0d to %0d cycles",
+               opens_failed, gaps, opens_first_fail, opens_last_fail);
+    end
+
+    // Status changes only at the solve
+    $display("status at the solve, %0d frames one after another", frame_total);
+    test = TEST_COUNT;
+    verbose = 1;
+    show_limit = 32'h7fffffff;
+    errors_before = errors;
+    status_at_solve;
+    if (errors == errors_before) begin
+      $display("status at the solve: pass");
+    end else begin
+      $display("status at the solve: %0d errors", errors - errors_before);
+    end
+
+    if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
