@@ -61,8 +61,8 @@ module bgs_regs_tb;
   end
 
   // Synchronize the core reset
-  reg rst_pin = 1'b0;
-  reg hresetn = 1'b0;
+  reg rst_pin = 1'b1;
+  reg hresetn = 1'b1;
   wire rst_n_core;
 
   bgs_reset_sync u_core_reset (.clk(clk), .rst_n_in(rst_pin), .test_mode(1'b0), .rst_n_out(rst_n_core));
@@ -216,6 +216,12 @@ module bgs_regs_tb;
     hclk_rise = $realtime;
   end
 
+  realtime clk_rise = -1.0;
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+
   always @(ahb_hrdata or ahb_hreadyout or ahb_hresp or irq) begin
     if (hresetn && $realtime != hclk_rise && $realtime > 0) begin
       glitches = glitches + 1;
@@ -363,12 +369,15 @@ module bgs_regs_tb;
     end
   endtask
 
+  // Drive writes to another slave on the idle bus while idle_write is set
+  reg idle_write = 1'b0;
+
   task drive_idle;
     begin
       ahb_hsel = 1'b0;
       ahb_htrans = 2'b00;
       ahb_haddr = random32(0);
-      ahb_hwrite = random32(0);
+      ahb_hwrite = random32(0) | idle_write;
     end
   endtask
 
@@ -1156,6 +1165,7 @@ module bgs_regs_tb;
   task ahb_reset;
     input real offset;
     input exact;
+    input real length;
     realtime low_time;
     begin
       #(offset);
@@ -1164,8 +1174,11 @@ module bgs_regs_tb;
         #1;
       end
       hresetn = 1'b0;
+      if (idle_write) begin
+        ahb_hwrite = 1'b1;
+      end
       low_time = $realtime;
-      while ($realtime - low_time < HRESETN_MIN) begin
+      while ($realtime - low_time < length) begin
         @(posedge hclk);
         #1;
       end
@@ -1179,6 +1192,7 @@ module bgs_regs_tb;
     integer opens_before;
     begin
       $display("test hresetn in each cycle of a core access (%0s)", op == 0 ? "START" : "read");
+      idle_write = (op != 0);
       for (step = 0; step < 64; step = step + 1) begin
         release_all;
         randomize_status;
@@ -1186,18 +1200,126 @@ module bgs_regs_tb;
         opens_before = opens;
         fork
           core_access_op(op);
-          ahb_reset(step * 5.0 + 1.0 + (random32(0) % 5000) / 1000.0, step % 2);
+          ahb_reset(step * 5.0 + 1.0 + (random32(0) % 5000) / 1000.0, step % 2, HRESETN_MIN);
         join
         model_reset;
         hclk_cycles(1);
         first_access(step % 4 == 1);
         core_cycles(8);
-        if (opens > opens_before + 1) begin
+        if (op == 0 && opens > opens_before + 1) begin
           fail("START taken twice");
+        end
+        if (op != 0 && opens != opens_before) begin
+          fail("frame opened by a read cut by hresetn");
         end
         check_sets;
         core_recovers;
         read_all_local;
+      end
+      idle_write = 1'b0;
+    end
+  endtask
+
+  // Reset the AHB side in the wait of a core read
+  localparam integer PHASE_BINS = 8;
+  localparam integer FALL_STEPS = 70;
+  localparam real FALL_STEP = 2.0;
+  localparam real HRESETN_HOLD = 16 * CLK_HALF;
+  localparam integer SETTLE_CYCLES = 300;
+
+  // Measure from the next hclk edge to the clk edge that follows it
+  function real clk_lead;
+    input dummy;
+    begin
+      clk_lead = clk_rise - (hclk_rise + 2 * HCLK_HALF);
+      while (clk_lead < 0.0) begin
+        clk_lead = clk_lead + 2 * CLK_HALF;
+      end
+    end
+  endfunction
+
+  // Wait until that clk edge falls in the bin
+  task align_phase;
+    input integer bin;
+    real width;
+    begin
+      width = 2 * CLK_HALF / PHASE_BINS;
+      hclk_cycles(1);
+      while (clk_lead(0) < bin * width || clk_lead(0) >= (bin + 1) * width) begin
+        hclk_cycles(1);
+      end
+    end
+  endtask
+
+  task test_ahb_reset_core_read;
+    input started;
+    integer bin;
+    integer step;
+    integer failed;
+    integer failed_all;
+    integer opens_before;
+    real offset;
+    real lead;
+    reg [11:0] addr;
+    begin
+      $display("test hresetn in the wait of a core read, %0s", started ? "after a START" : "before any START");
+      idle_write = 1'b1;
+      st_flags = 7'd0;
+      failed_all = 0;
+      for (bin = 0; bin < PHASE_BINS; bin = bin + 1) begin
+        failed = 0;
+        for (step = 0; step < FALL_STEPS; step = step + 1) begin
+
+          // Take a START and free its set
+          release_all;
+          if (started) begin
+            write_config_random;
+            start_frame;
+            release_all;
+          end
+
+          // Cut a core read with hresetn
+          addr = step[0] ? 12'h0AC : 12'h00C;
+          offset = step * FALL_STEP + (random32(0) % 2000) / 1000.0;
+          align_phase(bin);
+          lead = clk_lead(0);
+          opens_before = opens;
+          fork
+            one(1'b0, addr, 32'd0, 3'd2);
+            ahb_reset(2 * HCLK_HALF - 1.0 + offset, 1'b0, HRESETN_HOLD);
+          join
+          if (!aborted) begin
+            expect_core_read(0);
+          end
+
+          // Check that nothing started
+          model_reset;
+          core_cycles(SETTLE_CYCLES);
+          one(1'b0, 12'h00C, 32'd0, 3'd2);
+          if (opens != opens_before || t_error[0] || t_rdata[0] !== 32'd0) begin
+            $display("  hresetn %0.3f ns into the wait of 0x%03h, clk edge %0.3f ns after its address phase: frame opens %0d, STATUS 0x%08h%0s",
+                     offset, addr, lead, opens - opens_before, t_rdata[0], t_error[0] ? " ERROR" : "");
+            failed = failed + 1;
+          end
+        end
+        $display("clk edge %0.1f to %0.1f ns after the address phase: %0d of %0d points failed",
+                 bin * 2 * CLK_HALF / PHASE_BINS, (bin + 1) * 2 * CLK_HALF / PHASE_BINS, failed, FALL_STEPS);
+        failed_all = failed_all + failed;
+      end
+      idle_write = 1'b0;
+      release_all;
+      if (failed_all > 0) begin
+        $display("%0d of %0d points failed", failed_all, PHASE_BINS * FALL_STEPS);
+        fail("core read cut by hresetn opened a frame");
+      end
+
+      // Clear the sets that an unrequested START loaded from unknown holding registers
+      if (!started && failed_all > 0) begin
+        rst_pin = 1'b0;
+        #(RST_N_MIN);
+        rst_pin = 1'b1;
+        core_cycles(4);
+        hclk_cycles(4);
       end
     end
   endtask
@@ -1217,7 +1339,7 @@ module bgs_regs_tb;
             #(RST_N_MIN);
             rst_pin = 1'b1;
           end
-          ahb_reset(random32(0) % 300000 / 1000.0, random32(0) % 2);
+          ahb_reset(random32(0) % 300000 / 1000.0, random32(0) % 2, HRESETN_MIN);
         join
         while (hresetn !== 1'b1 || rst_pin !== 1'b1) begin
           hclk_cycles(1);
@@ -1294,7 +1416,14 @@ module bgs_regs_tb;
     model_reset;
     set_value[0] = 417'd0;
     set_value[1] = 417'd0;
-    #(50.0);
+
+    // Assert both resets with a falling edge. In simulation an asynchronous
+    // clear acts only on an edge, and flops behind a shut clock gate would
+    // otherwise keep their random start values.
+    #(0.001);
+    rst_pin = 1'b0;
+    hresetn = 1'b0;
+    #(49.999);
     rst_pin = 1'b1;
     @(posedge hclk);
     #1;
@@ -1304,11 +1433,21 @@ module bgs_regs_tb;
     core_cycles(4);
     hclk_cycles(4);
 
+    // Pulse rst_n once more. The synchronizer's output may start low, and then
+    // only this second falling edge clears the configuration sets.
+    rst_pin = 1'b0;
+    #(RST_N_MIN);
+    rst_pin = 1'b1;
+    core_cycles(4);
+    hclk_cycles(4);
+
     test_reset_values;
     test_local_registers;
     test_size_errors;
     test_core_reads;
+    test_ahb_reset_core_read(1'b0);
     test_start;
+    test_ahb_reset_core_read(1'b1);
     test_irq;
     test_core_reset_access;
     test_core_reset_sweep(0);

@@ -21,7 +21,10 @@ else
   verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module bgs_regs_tb --Mdir "$out" -o bgs_regs_tb $sources > "$out/build.log" 2>&1 \
     || { cat "$out/build.log"; exit 1; }
-  run="$out/bgs_regs_tb +verilator+quiet"
+
+  # Start every flop at a random value, as at power-up, so that the flops
+  # without a reset differ from seed to seed
+  run="$out/bgs_regs_tb +verilator+quiet +verilator+rand+reset+2"
 fi
 
 for seed in ${SEEDS:-1 2 3 4 5 6 7 8}; do
