@@ -78,11 +78,15 @@ fixed as below. Runs are numbered as in "Top-level testbench", section
      - High
      - Each reset reaches the other domain as a level through a two-stage
        synchronizer. The ``hclk`` side ends a waiting core access with the
-       two-cycle ERROR and drops the request, and the core drops requests
-       when it sees ``hresetn``.
-     - Run 11 (``reset_access``), run 12 (``both_resets``) and the
-       register unit testbench's ``rst_n`` sweep over every cycle of a
-       START and of a read. Open: runs 11 and 12 failed on the first
+       two-cycle ERROR and drops the request. ``hresetn`` leaves the
+       request's index, access kind and data as its access gave them, so
+       a request that has already reached the core's synchronizer is
+       carried out as that access and any other is dropped.
+     - Run 11 (``reset_access``), run 12 (``both_resets``), the register
+       unit testbench's ``rst_n`` sweep over every cycle of a START and of
+       a read, and its ``hresetn`` sweeps over the wait of a core read,
+       before any START and after one, with ``ahb_hwrite`` high on the
+       bus, in which no frame may open. Open: runs 11 and 12 failed on the first
        integrated RTL.
    * - R7
      - Frame n+1's vectors can follow ``vec_last`` at once, while pass 2 of

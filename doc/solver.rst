@@ -252,7 +252,13 @@ sum as two addends through the accumulation port, holds the passes for
 random times so that frames overlap, and checks every prediction load,
 ``pass2_fallback``, all coefficients, ``passes_update``, ``passes_set``,
 ``release_set``, ``MOTION``, the flags, the counts and the
-``ev_solve_failed`` events against the model::
+``ev_solve_failed`` events against the model. Two tests follow, each from
+its own ``rst_n``. In the first, two ``frame_open`` pulses for sets 0 and 1
+come 1 to 200 cycles apart, before the program takes the first, and both
+frames must run in their own sets in turn. In the second, the frames are
+replayed while ``MOTION``, ``VECTOR_COUNT`` and the flags are sampled every
+cycle, and each must go from the last frame's value to its own frame's in
+one step, after pass 2, within 16 cycles of the others::
 
     tb/unit/solver/run.sh                      # Verilator, case seed 1
     CASE_SEED=3 tb/unit/solver/run.sh +seed=3  # other frames and timing
