@@ -96,6 +96,11 @@ r30   8fa8864  Both revisions from one      +0.363    0.00      +0.122    0     
                PASS for bgs and bgs_eco,
                rtl among them, recorded;
                release 1.1
+r31   17ea098  Both revisions from one      +0.467    0.00      +0.121    0         0    2.49
+               make signoff; crossing and
+               sequencer repairs; SIGNOFF
+               PASS for bgs and bgs_eco,
+               recorded; release 1.2
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 
 The WNS of r02 and r03 is the flow's report after ``repair_design``, before
@@ -122,7 +127,8 @@ there), ``r10_outline_probe.rst``, ``r11_scan_order.rst``,
 ``r23_clock_leaf_trial.rst``, ``r24_closing_run.rst``,
 ``r25_padding_trials.rst``, ``r26_release_rebuild.rst``,
 ``r27_clock_trace.rst``, ``r28_matched_clock_tree.rst``,
-``r30_release_run.rst`` (r29 and trial t1 are described there).
+``r30_release_run.rst`` (r29 and trial t1 are described there),
+``r31_repair_run.rst``.
 r18's area is trial s2_nf's synthesis, and its overflow that of trunk T4's
 global route on r17's placement (the trials at a density of 0.55
 overflowed). r19's

@@ -1,31 +1,31 @@
 name,figure,value
 bgs,bench_cycles,201708
 bgs,bench_msample_per_s,228.1
-bgs,cell_area_um2,1.02263e+06
+bgs,cell_area_um2,1.02399e+06
 bgs,core_area_um2,6.4101e+06
 bgs,die_area_um2,6.49521e+06
-bgs,excepted_endpoints,11734
+bgs,excepted_endpoints,11748
 bgs,exceptions,10
-bgs,hold_slack_ns,0.12229
+bgs,hold_slack_ns,0.121026
 bgs,max_delays_ns,10
 bgs,period_ns,12.82
-bgs,power_mw,139.583
-bgs,setup_slack_ns,0.363491
-bgs,synth_cells,55994
-bgs,timed_endpoints,84246
-bgs,wire_length_um,4.80909e+06
+bgs,power_mw,139.353
+bgs,setup_slack_ns,0.467272
+bgs,synth_cells,56063
+bgs,timed_endpoints,84427
+bgs,wire_length_um,4.81538e+06
 bgs_eco,bench_cycles,201708
 bgs_eco,bench_msample_per_s,228.1
-bgs_eco,cell_area_um2,1.02292e+06
+bgs_eco,cell_area_um2,1.02428e+06
 bgs_eco,core_area_um2,6.4101e+06
 bgs_eco,die_area_um2,6.49521e+06
-bgs_eco,excepted_endpoints,11734
+bgs_eco,excepted_endpoints,11748
 bgs_eco,exceptions,10
-bgs_eco,hold_slack_ns,0.12229
+bgs_eco,hold_slack_ns,0.121026
 bgs_eco,max_delays_ns,10
 bgs_eco,period_ns,12.82
-bgs_eco,power_mw,139.637
-bgs_eco,setup_slack_ns,0.086866
-bgs_eco,synth_cells,55994
-bgs_eco,timed_endpoints,84246
-bgs_eco,wire_length_um,4.83335e+06
+bgs_eco,power_mw,139.409
+bgs_eco,setup_slack_ns,0.202168
+bgs_eco,synth_cells,56063
+bgs_eco,timed_endpoints,84427
+bgs_eco,wire_length_um,4.83961e+06
