@@ -144,16 +144,56 @@ Coverage, lines and branches                   99.67%, 99.43%  99.38%, 99.18%
 ECO revision
 ------------
 
-ECO_RESULTS
+ECO revision, built by the same ``make signoff`` on r31's base:
+
+::
+
+    SIGNOFF PASS bgs_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    eco:  202 s: 36 cells changed, 72 nets to route again
+    eco_route:   99 s: round 2, 0 nets over the antenna ratio
+    check_eco_share: 42 cells changed, 0.054% of the base cells (limit 3%)
+    check_eco_flops: 35 port registers, 0 moved, 0 with a changed clock leaf or scan position
+    ECO SHARE PASS
+    ECO FLOPS PASS
+    ECO PINS PASS
+    CLOCK TREE PASS
+
+Sign-off's ``frozen`` finds no change but the 36 pins that
+``frozen.except`` allows; the 42 changed cells are the 36 port buffers
+and 6 antenna diodes. The ECO's worst setup path at ss is the
+``ref_ready`` input into a clock gate of the reference output unit, at
++0.202 ns under the ECO revision's input budget (r30's ECO: +0.087 ns on
+the ``m_axi_arready`` input); hold is +0.121 ns at ff. The tree is the
+base revision's (3.243 ns, 0.450 ns).
 
 Hand-off and release bars
 -------------------------
 
-HANDOFF_RESULTS
+``make handoff eco-handoff`` in r31's checkout after its sign-off:
+``HANDOFF PASS`` for ``build/handoff`` and ``build/handoff_eco``.
 
-Not run
--------
+``signoff run --release`` ran on r31's databases in a clean checkout at
+f557551 (17ea098's flow, RTL, scripts and sign-off configurations, with
+r31's figures in ``runs/signoff.csv``), each with its own ``--out``, the
+base revision first on 7 threads and the ECO revision after it on 8:
 
-The flow's detailed-route stage with its post-route repair took 42
-minutes of the run (``post_detail_route.tcl``, 2,522 s); it was not
-compared with r30's, whose log was lost with its machine.
+::
+
+    SIGNOFF PASS bgs: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    ECO_RELEASE_LINE
+
+``rtl`` passed with the one point named above on the random cycles, and
+``record`` compared each revision's figures with r31's. Release 1.2 is
+marked in the README as commit 17ea098, run r31.
+
+Notes
+-----
+
+- The flow's post-route stage (``post_detail_route.tcl``) took 2,522 s of
+  the run. It was not compared with r30's, whose logs were lost with
+  their machine.
+- A write of COMMAND with START 1 cut by ``hresetn`` is carried out once
+  its request is in the core's synchronizer. The register unit
+  testbench's ``hresetn`` sweep over a START (64 steps) checks only that
+  the START is not taken twice, not which configuration a taken START
+  copies.

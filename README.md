@@ -8,9 +8,9 @@ current frame's background back into the panorama. It is one flat block in
 sky130hd at 78 MHz, with seven SRAM macros, an AXI4 master, a vector input,
 a reference output and an AHB-Lite register slave.
 
-![Layout](runs/r30_layout.png)
+![Layout](runs/r31_layout.png)
 
-The picture is run r30's GDS of the base revision (release 1.1), drawn by
+The picture is run r31's GDS of the base revision (release 1.2), drawn by
 `scripts/gds_picture.py`: the four turned tile banks in a row above the AXI
 strip on the south edge, the sums array and the vector store in the east
 column, and the logic between them.
@@ -99,7 +99,7 @@ check, followed by `make handoff eco-handoff` in the same checkout:
 **Release 1.1 is commit 8fa8864 (run r30).** It meets every target of the
 specification but one, frame pace on the 768 x 128 workload frames (1.5%
 over the scaled frame time, met at 1920 x 1088; row in
-`signoff/pending`).
+`signoff/pending`). Release 1.2 below replaces it.
 
 Release 1.1 keeps everything that release 1.0 met and meets both `clk`
 limits that release 1.0 missed. Since release 1.0:
@@ -116,53 +116,104 @@ limits that release 1.0 missed. Since release 1.0:
   0.04 pF, and spread leaves get a `clkbuf_16` (8fa8864), after run r29
   of 012a782 missed review C1's aims at global route and was stopped.
 
+## Release 1.2: commit 17ea098, run r31
+
+Release 1.2 repairs three faults of release 1.1 in the register crossing
+and the solver's sequencer (record `runs/r31_repair_run.rst`):
+
+- `hresetn` in the wait of a core read could start a frame with the last
+  START's configuration, because the request's index and access kind
+  followed the bus once `hresetn` had cleared the request. The AHB side
+  now loads them with the request and holds them until the next one
+  (7dff1a4).
+- A second START before the solver had taken the first frame's open
+  replaced that frame's set, so frame 0 ran with set 1 and the block hung.
+  The opens are now kept in order (7dff1a4).
+- VECTOR_COUNT took its halves at the ends of passes 1 and 2, and MOTION
+  came thousands of cycles before the flags. VECTOR_COUNT, MOTION,
+  FALLBACK and SOLVE_FAILED now change together when the second solve
+  completes (7dff1a4, 065ab10).
+
+Each fault has a test in the register unit or solver unit testbench that
+failed before the repair and passes after it. Run r31 is one `make
+signoff CORES=8 SIGNOFF_ARGS=--record` in a clean checkout at 17ea098 on
+8 threads, which built both revisions from synthesis, signed both off and
+ran every own check, followed by `make handoff eco-handoff` in the same
+checkout:
+
+- Base revision: **SIGNOFF PASS** for `bgs`, 28 checks with `rtl` among
+  them (1 of 51,979 compare points on the random cycles), setup +0.467 ns
+  at ss and hold +0.121 ns at ff, `clk` insertion delay 3.243 ns and skew
+  0.450 ns at ss (`scripts/check_clock_tree.sh`), worst clock pin slew
+  123.2 ps at tt.
+- ECO revision: **SIGNOFF PASS** for `bgs_eco`, 29 checks, among them
+  `frozen` and `rtl`, with setup +0.202 ns at ss (the `ref_ready` input
+  into the reference output unit) and hold +0.121 ns at ff. 36 port
+  buffers were added with 6 antenna diodes (42 of 77,157 cells, 0.054%),
+  none resized or moved.
+- Hand-off views of both revisions from r31's databases (`make handoff
+  eco-handoff`): HANDOFF PASS for both.
+- `signoff run --release` on r31's databases, in a clean checkout at
+  f557551 (17ea098's flow, RTL, scripts and sign-off configurations, with
+  r31's figures in `runs/signoff.csv`), one configuration after the other:
+  `SIGNOFF PASS bgs: 29 passed` and ECO_RELEASE
+  (not applicable: `lock`, since a clean checkout has no lock beside it,
+  and `frozen` for the base, `rebuilt`, `levels`, `faults`).
+
+**Release 1.2 is commit 17ea098 (run r31).** It meets every target of the
+specification but one, frame pace on the 768 x 128 workload frames (1.5%
+over the scaled frame time, met at 1920 x 1088; row in
+`signoff/pending`).
+
 ## Targets and results
 
-Figures come from run r30 (base revision, release 1.1) unless the row names
+Figures come from run r31 (base revision, release 1.2) unless the row names
 another run. The runs and their commits are in `runs/runs.rst`; release
-1.0's figures are in `runs/r24_closing_run.rst`.
+1.1's figures are in `runs/r30_release_run.rst` and release 1.0's in
+`runs/r24_closing_run.rst`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner, setup +0.363 ns | r30 |
-| Hold, every corner | 50 ps uncertainty | met, +0.122 ns at ff (sign-off `slack`) | r30 |
-| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`, r19) | r30, r19 |
+| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner, setup +0.467 ns | r31 |
+| Hold, every corner | 50 ps uncertainty | met, +0.121 ns at ff (sign-off `slack`) | r31 |
+| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`, r19) | r31, r19 |
 | Frame pace at the reference store's rate | both passes within a 30 frames/s frame time | met at 1920 x 1088 (`make pace-1080p`); missed by 1.5% on the 768 x 128 workload frames (`make pace-workload`) | bench, r19 |
-| Cell count | about 37,000 planned, 111,000 ceiling | 55,994 after synthesis (sign-off `size` passes) | r30 |
-| Outline | 1.5:1, 46% utilization, die at most 6,530,000 um2 | die 3,117.42 x 2,083.52 um (6,495,207 um2, goal met); 45.28% of the core (met, `scripts/check_outline.sh`) | r30 |
-| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r30 |
-| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 3.313 ns and 0.534 ns, both met; `hclk` 2.443 ns, 0.307 ns (`scripts/check_clock_tree.sh`). Release 1.0 (r24): `clk` 4.323 ns and 0.786 ns, both missed | r30, r24 |
-| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 121.3 ps, 0.181 ns (sign-off `clocks`) | r30 |
-| Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r30 |
-| LVS, DRC | clean | clean | r30 |
-| Antenna ratio | kit's rules | met | r30 |
-| Slew, capacitance | Liberty's and the SDC's limits | met (sign-off `electrical`, 19 of 19) | r30 |
-| Static IR drop per rail | 2% | 1.079% (17.3 mV), met (sign-off `ir`) | r30 |
-| Power at ss, workload activity | | 139.6 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r30 |
-| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`); `rtl` leaves 1 of 51,862 compare points to its random cycles (`u_axi.u_address.fill_tx[7]`, record r30) | r30 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.67% of lines, 99.43% of branches; 27 of 30 and 15 of 20 | r30 |
-| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r30 |
-| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv`; ECO revision below | r30 |
+| Cell count | about 37,000 planned, 111,000 ceiling | 56,063 after synthesis (sign-off `size` passes) | r31 |
+| Outline | 1.5:1, 46% utilization, die at most 6,530,000 um2 | die 3,117.42 x 2,083.52 um (6,495,207 um2, goal met); 45.30% of the core (met, `scripts/check_outline.sh`) | r31 |
+| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r31 |
+| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 3.243 ns and 0.450 ns, both met; `hclk` 2.395 ns, 0.215 ns (`scripts/check_clock_tree.sh`). Release 1.0 (r24): `clk` 4.323 ns and 0.786 ns, both missed | r31, r24 |
+| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 123.2 ps, 0.194 ns (sign-off `clocks`) | r31 |
+| Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r31 |
+| LVS, DRC | clean | clean | r31 |
+| Antenna ratio | kit's rules | met | r31 |
+| Slew, capacitance | Liberty's and the SDC's limits | met (sign-off `electrical`, 19 of 19) | r31 |
+| Static IR drop per rail | 2% | 1.078% (17.2 mV), met (sign-off `ir`) | r31 |
+| Power at ss, workload activity | | 139.4 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r31 |
+| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`); `rtl` leaves 1 of 51,979 compare points to its random cycles (`u_axi.u_address.fill_tx[7]`, record r30) | r31 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.38% of lines, 99.18% of branches; 27 of 30 and 15 of 20 | r31 |
+| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r31 |
+| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv`; ECO revision below | r31 |
 
-ECO revision, run r30:
+ECO revision, run r31:
 
 | Target | Limit | Measured |
 |---|---|---|
 | Sign-off of `bgs_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded in `runs/signoff.csv` |
-| Setup, hold under the late budgets | met | +0.087 ns at ss (`m_axi_arready` into the AXI read unit's address slice), +0.122 ns at ff |
-| Standard cells added, resized or moved | at most 3% | 43 of 76,412 (0.056%): 36 port buffers and their antenna diodes added, none resized or moved (`scripts/check_eco_share.sh`) |
+| Setup, hold under the late budgets | met | +0.202 ns at ss (`ref_ready` into the reference output unit), +0.121 ns at ff |
+| Standard cells added, resized or moved | at most 3% | 42 of 77,157 (0.054%): 36 port buffers and 6 antenna diodes added, none resized or moved (`scripts/check_eco_share.sh`) |
 | `ref_*` pins | north edge, north-west region | met, x = 230.2 to 391.2 um (`scripts/check_eco_pins.sh`) |
 | Port registers' clock leaves and scan positions | unchanged | met, no register moved (`scripts/check_eco_flops.sh`) |
-| Clock tree on the ECO database | 3.5 ns, 0.7 ns | 3.313 ns and 0.534 ns, both met (the base revision's tree) |
+| Clock tree on the ECO database | 3.5 ns, 0.7 ns | 3.243 ns and 0.450 ns, both met (the base revision's tree) |
 | Utilization, scan shift on the ECO database | 45% to 47%; every chain | met (`scripts/check_outline.sh`, `scripts/scan_shift.sh`) |
 
 ## Status
 
-Both revisions of release 1.1 (8fa8864, run r30) are signed off by the
-sign-off command, at the release bars too. Release 1.0 (2527334, runs
-r24 and r26) missed the `clk` insertion delay (4.323 ns against 3.5 ns) and
-skew (0.786 ns against 0.7 ns); release 1.1 meets both (3.313 ns,
-0.534 ns). What stays open at the head, with its row in `signoff/pending`:
+Both revisions of release 1.2 (17ea098, run r31) are signed off by the
+sign-off command, RELEASE_STATUS. Release 1.0 (2527334, runs r24 and r26)
+missed the `clk` insertion delay (4.323 ns against 3.5 ns) and skew
+(0.786 ns against 0.7 ns); releases 1.1 and 1.2 meet both (r31: 3.243 ns,
+0.450 ns). Release 1.1 (8fa8864) has the three faults that release 1.2
+repairs. What stays open at the head, with its row in `signoff/pending`:
 
 - Frame pace on the 768 x 128 workload frames: 1.5% over the scaled frame
   time (met at 1920 x 1088).
@@ -177,15 +228,26 @@ Known weaknesses, without a pending row:
 - Eight mutants survive the bench. `doc/testbench.rst` gives, for each,
   why no port shows it (six of them) or that no run moved a port (93 and
   110), from port traces over 17 runs.
-- The matched tree's trunk, with its padding, takes up to 2.727 ns against
-  its budget of 2.2 ns (r30; the gate and leaf parts stay within theirs,
-  so the insertion delay meets 3.5 ns). From global route to the final
-  database r30's skew grew by 0.106 ns, against the 0.052 ns that design
-  review C1 took for its aim (r28: 0.069 ns); the final skew meets
-  0.7 ns. The tree's nets are routed without their wide rule in global
+- The matched tree's trunk, with its padding, takes up to 2.644 ns against
+  its budget of 2.2 ns (r31; the gate and leaf parts stay within theirs,
+  so the insertion delay meets 3.5 ns). At global route r31's skew was
+  0.471 ns against the 0.45 ns aim of design review C1, and it fell to
+  0.450 ns on the final database (r30 grew by 0.106 ns there); the final
+  skew meets 0.7 ns. The tree's nets are routed without their wide rule in global
   routing. The root stands at the centre of the heads, east of bank 3,
   not in the channel between banks 2 and 3 as first planned, and the
   `ref_*` registers stay where placement puts them (design review C3).
+- A core access whose request has already entered the core's
+  synchronizer when `hresetn` falls is still carried out as that access,
+  so a START taken that way still starts its frame ("Interface of bgs",
+  section Resets). The register unit testbench's `hresetn` sweep over a
+  START checks only that it is not taken twice.
+- The solver now takes a frame's open only once no mapped frame waits for
+  the passes. On the bench's workload this cost no cycle (201,708 cycles,
+  as in release 1.1). The solver unit testbench's 14 frames took 450,421
+  cycles on case seed 1 against 430,216 before; its passes' random hold
+  times are drawn in another order once the order of events changes, so
+  that figure does not separate the wait from the draw.
 - In release 1.0 the ECO's own timing misses the wire parasitics of 156
   lane nets whose names differ between sign-off's SPEF and the flow's
   database (none on a port path). The ECO now reads them and stops if a
