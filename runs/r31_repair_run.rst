@@ -180,7 +180,7 @@ base revision first on 7 threads and the ECO revision after it on 8:
 ::
 
     SIGNOFF PASS bgs: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    ECO_RELEASE_LINE
+    SIGNOFF PASS bgs_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 ``rtl`` passed with the one point named above on the random cycles, and
 ``record`` compared each revision's figures with r31's. Release 1.2 is

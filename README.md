@@ -156,7 +156,7 @@ checkout:
 - `signoff run --release` on r31's databases, in a clean checkout at
   f557551 (17ea098's flow, RTL, scripts and sign-off configurations, with
   r31's figures in `runs/signoff.csv`), one configuration after the other:
-  `SIGNOFF PASS bgs: 29 passed` and ECO_RELEASE
+  `SIGNOFF PASS bgs: 29 passed` and `SIGNOFF PASS bgs_eco: 30 passed`
   (not applicable: `lock`, since a clean checkout has no lock beside it,
   and `frozen` for the base, `rebuilt`, `levels`, `faults`).
 
@@ -209,7 +209,7 @@ ECO revision, run r31:
 ## Status
 
 Both revisions of release 1.2 (17ea098, run r31) are signed off by the
-sign-off command, RELEASE_STATUS. Release 1.0 (2527334, runs r24 and r26)
+sign-off command, at the release bars too. Release 1.0 (2527334, runs r24 and r26)
 missed the `clk` insertion delay (4.323 ns against 3.5 ns) and skew
 (0.786 ns against 0.7 ns); releases 1.1 and 1.2 meet both (r31: 3.243 ns,
 0.450 ns). Release 1.1 (8fa8864) has the three faults that release 1.2
