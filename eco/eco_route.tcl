@@ -304,10 +304,16 @@ proc eco_insert_diodes {nets} {
 }
 source flow/legalize_only.tcl
 
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
+# The check runs again after the last round's routing, which may lay other
+# new nets anew
+for {set round 1} {1} {incr round} {
   set violations [check_antennas]
-  route_step "round $round, $violations nets over the antenna ratio"
+  route_step "check $round, $violations nets over the antenna ratio"
   if {$violations == 0} {
+    break
+  }
+  if {$round > $antenna_rounds} {
+    route_step "ERROR: $violations nets over the antenna ratio after $antenna_rounds rounds"
     break
   }
   foreach net $held {

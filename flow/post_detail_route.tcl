@@ -57,14 +57,23 @@ proc bgs_route_again {block} {
   error "post_detail_route: detailed routing failed five times"
 }
 
-# Antenna rounds: repair on the routed wires, route the changed nets again
+# Antenna rounds: repair on the routed wires, route the changed nets again.
+# Each routing pass may lay other nets anew, so the check runs again after
+# the last round's routing, and the nets still over the ratio are reported
+# and written to the reports folder. Returns their count.
 proc bgs_antenna_rounds {block tag} {
   set rounds $::env(BGS_ANTENNA_ROUNDS)
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set violations [check_antennas]
-    puts "post_detail_route: $tag round $round, $violations nets over the antenna ratio"
+  for {set round 1} {1} {incr round} {
+    set report $::env(REPORTS_DIR)/drt_antennas_${tag}_$round.log
+    set violations [check_antennas -report_file $report]
+    puts "post_detail_route: $tag check $round, $violations nets over the antenna ratio"
     if {$violations == 0} {
-      break
+      return 0
+    }
+    if {$round > $rounds} {
+      puts "post_detail_route: ERROR $tag: $violations nets over the antenna ratio after\
+        $rounds rounds (see $report)"
+      return $violations
     }
 
     # Take the trunk's non-default rule off while the repair routes its diodes
@@ -85,8 +94,9 @@ proc bgs_antenna_rounds {block tag} {
       $net setNonDefaultRule $rule
     }
     if {!$inserted} {
-      puts "post_detail_route: $tag round $round inserted no diode"
-      break
+      puts "post_detail_route: ERROR $tag round $round inserted no diode; $violations nets\
+        over the antenna ratio (see $report)"
+      return $violations
     }
     check_placement
     bgs_route_again $block
