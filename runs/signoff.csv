@@ -21,11 +21,11 @@ bgs_eco,core_area_um2,6.4101e+06
 bgs_eco,die_area_um2,6.49521e+06
 bgs_eco,excepted_endpoints,11748
 bgs_eco,exceptions,10
-bgs_eco,hold_slack_ns,0.121026
+bgs_eco,hold_slack_ns,0.124114
 bgs_eco,max_delays_ns,10
 bgs_eco,period_ns,12.82
-bgs_eco,power_mw,139.409
-bgs_eco,setup_slack_ns,0.202168
+bgs_eco,power_mw,139.412
+bgs_eco,setup_slack_ns,0.181374
 bgs_eco,synth_cells,56063
 bgs_eco,timed_endpoints,84427
-bgs_eco,wire_length_um,4.83961e+06
+bgs_eco,wire_length_um,4.83929e+06
