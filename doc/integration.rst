@@ -12,8 +12,8 @@ Pins
 ----
 
 The pin centres of run r24's base revision, measured on its final
-database, are given below; runs r30's and r31's (releases 1.1 and 1.2)
-are the same, pin for pin. Pins on the south and north edges are on met2,
+database, are given below; runs r30's, r31's and r34's (releases 1.1 to
+1.3) are the same, pin for pin. Pins on the south and north edges are on met2,
 those on the east and west edges on met3, reaching 0.485 um (met2) and
 0.8 um (met3) in from the edge.
 
@@ -49,10 +49,11 @@ shift       Both      20 MHz             Scan shift on ``clk`` and ``hclk``
 ==========  ========  =================  =====================================
 
 The specification allows 3.5 ns of ``clk`` insertion delay inside the block
-and 0.7 ns of skew at the slow corner. Run r31's final database (release
-1.2) has 3.041 ns on average (3.243 ns at most) and 0.450 ns of skew, so
-both are met, and sign-off reads a mean arrival of 3.034 ns at the port
-registers (release 1.1, run r30: 3.055 ns, 3.313 ns and 0.534 ns). Release 1.0 (run r24) had 3.906 ns on average, 4.323 ns at
+and 0.7 ns of skew at the slow corner. Run r34's final database (release
+1.3) has 3.045 ns on average (3.247 ns at most) and 0.447 ns of skew, so
+both are met, and sign-off reads a mean arrival of 3.041 ns at the port
+registers (release 1.2, run r31: 3.041 ns, 3.243 ns and 0.450 ns;
+release 1.1, run r30: 3.055 ns, 3.313 ns and 0.534 ns). Release 1.0 (run r24) had 3.906 ns on average, 4.323 ns at
 most and 0.786 ns of skew, both missed, with a mean arrival of 3.886 ns
 at the port registers. The vector and reference
 streams are synchronous to the pre-analysis engine and the reference store,
@@ -125,7 +126,7 @@ so no chip wire can cross it.
 
 The block's static IR drop is held within 2% of 1.6 V, or 32 mV a rail,
 measured from these pins. The drop of the chip's grid up to the pins adds
-to it, so it must come out of the chip's own share. Sign-off of run r31
+to it, so it must come out of the chip's own share. Sign-off of run r34
 reads 139.4 mW at ss with the bench's workload activity (83.6 mW of it in
 the SRAMs, 8 mW each, an estimate from the specification), or 87 mA at
 1.6 V, and a drop of 17.2 mV (1.078%) on VDD and 16.9 mV on VSS (release
@@ -221,43 +222,44 @@ inputs, so a fabric without the slice needs the ECO revision.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-Both revisions' figures come from run r31 (release 1.2): sign-off and the
-own checks on each revision's final database, from one ``make signoff``
-in a clean checkout at 17ea098. Release 1.1's (run r30, 8fa8864) are
-beside them.
+Both revisions' figures come from run r34 (release 1.3): sign-off and the
+own checks on each revision's final database, from ``make signoff`` at
+4d15cb9's flow on run r32's global routes (record r34). Release 1.2's
+(run r31, 17ea098) are beside them.
 
 ============================================  ==================  ==================  ==================
 Figure                                        Base revision       ECO revision        Base revision
-                                              (r31)               (r31)               (r30, release 1.1)
+                                              (r34)               (r34)               (r31, release 1.2)
 ============================================  ==================  ==================  ==================
 Sign-off verdict                              PASS (``bgs``)      PASS (``bgs_eco``)  PASS (``bgs``)
-Setup slack, worst mode and corner            +0.467 ns           +0.202 ns           +0.363 ns
-Hold slack, worst mode and corner             +0.121 ns           +0.121 ns           +0.122 ns
-``clk`` insertion delay, max at ss            3.243 ns            3.243 ns            3.313 ns
-``clk`` skew at ss                            0.450 ns            0.450 ns            0.534 ns
+Setup slack, worst mode and corner            +0.466 ns           +0.181 ns           +0.467 ns
+Hold slack, worst mode and corner             +0.124 ns           +0.124 ns           +0.121 ns
+``clk`` insertion delay, max at ss            3.247 ns            3.247 ns            3.243 ns
+``clk`` skew at ss                            0.447 ns            0.447 ns            0.450 ns
+Nets over the antenna ratio                   0                   0                   0
 Router and DRC violations                     0                   0                   0
 Pins over the slew or load limit              0                   0                   0
-Power at ss, workload activity                139.4 mW            139.4 mW            139.6 mW
-Static IR drop, VDD                           17.2 mV (1.078%)    17.2 mV (1.078%)    17.3 mV (1.079%)
-Standard cells added, resized or moved                            42 of 77,157
+Power at ss, workload activity                139.4 mW            139.4 mW            139.4 mW
+Static IR drop, VDD                           17.2 mV (1.078%)    17.2 mV (1.078%)    17.2 mV (1.078%)
+Standard cells added, resized or moved                            42 of 77,158
                                                                   (0.054%)
 Nets routed again                                                 72
 ============================================  ==================  ==================  ==================
 
 The ECO revision's worst setup path is the ``ref_ready`` input into the
-reference output unit, under its input budget (release 1.1: the
-``m_axi_arready`` input, +0.087 ns).
+reference output unit, under its input budget (release 1.2: the same
+input, +0.202 ns).
 
 On the ECO revision, sign-off's ``sdc`` check reads the budgets of the
 revision table, and ``frozen`` finds no change to the clock tree, the
 logic, the ports, the outline, the pins other than ``ref_*``, the place of
-any cell, or met5 and its vias. The 42 changed cells of run r31 are the
+any cell, or met5 and its vias. The 42 changed cells of run r34 are the
 36 buffers under the new pins and 6 antenna diodes on their new wires.
 
 Balance the leaves of the pre-analysis engine and the reference store
-against the ``clk`` insertion delay of the revision that you use, 3.041 ns
-on average and 3.243 ns at most at ss in release 1.2 (sign-off's mean
-arrival at the port registers is 3.034 ns), within the specification's
+against the ``clk`` insertion delay of the revision that you use, 3.045 ns
+on average and 3.247 ns at most at ss in release 1.3 (sign-off's mean
+arrival at the port registers is 3.041 ns), within the specification's
 3.5 ns. The ECO does not touch the tree, so both revisions have the same
 one.
 
@@ -267,7 +269,7 @@ Hand-off views
 ``make handoff`` writes the base revision's views into ``build/handoff``
 and ``make eco-handoff`` the ECO revision's into ``build/handoff_eco``
 (``scripts/handoff.sh``). They are built from the final databases and are
-never committed. Release 1.2's views were written from run r31's
+never committed. Release 1.3's views were written from run r34's
 databases (HANDOFF PASS for both revisions).
 
 ==============================  =====================================================

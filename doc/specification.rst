@@ -820,12 +820,33 @@ back for detailed routing.
 
 Antennas are repaired twice. After global routing, each net is held to 70%
 of the ratio (``flow/post_global_route.tcl``). After detailed routing,
-which lays longer runs on one layer than the global routes, up to three
+which lays longer runs on one layer than the global routes, up to five
 rounds repair the nets that are still over the ratio on their routed wires
-and route the design again (``flow/post_detail_route.tcl``). The router can
-stop such a round on a pin without an access point (DRT-1231); the round
-then takes up that net's wires and routes again. On r16's routed database,
-two rounds took the nets over the ratio from 177 to 34 and then to 11.
+and route the design again (``flow/post_detail_route.tcl``). Each routing
+can lay other nets anew, so the check runs again after every routing, the
+last one included, and writes its report to the flow's reports folder
+(``drt_antennas_routing_N.log``, and ``drt_antennas_electrical_N.log`` for
+the rounds after the electrical repair below). The router can stop such a
+round on a pin without an access point (DRT-1231); the round then takes up
+that net's wires and routes again. In run r34 the checks read 105, 7, 3,
+2, 2 and 0 nets over the ratio, and the check after the electrical repair
+0.
+
+Most nets that a round leaves over the ratio have a long met1 run straight
+into a gate, in the rows above the tile banks or in the channels between
+the east column's SRAMs, where the router lays horizontal wire on met1:
+run r32 ended with 233 um of met1 into a flip-flop's D pin above bank 2
+(``u_cache/net8119``, ratio 1024.40 against 400). The round's diode
+usually cures such a net, but where the rows round the gate are full, the
+legalizer moves the diode several um away and the router can join it over
+met2, off the met1 piece that breaks the rule. In run r33 (8 threads on 7
+cores) the net into the ``din0[1]`` buffer of ``u_solver/u_sums_hi``
+stayed over the ratio at the last three routing checks and all six
+electrical checks, and ended with 15 diodes joined over met2 and 350 um of
+met1 on the gate alone (ratio 1576.94). The flow has no remedy for such a
+net: it reports it on an ERROR line of the routing log and leaves it to
+sign-off (record r34 gives the trials of a diode under the gate's own
+run, which the flow does not carry).
 
 The margin of the timing repair does not cover a net that the detailed
 router lays round an obstacle. Run r20 signed off with one net at 1.552 ns
@@ -931,7 +952,8 @@ these steps:
    vias and the router's patches), and its own wire is set aside and given
    back afterwards. The script stops if a
    held net's wires changed. It then repairs antennas on the new wires in
-   up to three rounds. Each round puts a ``diode_2`` beside every gate pin
+   up to three rounds, with a check after each routing. Each round puts a
+   ``diode_2`` beside every gate pin
    of a new net over the ratio, legalizes the diodes alone and routes the
    net again from its guides. ``repair_antennas`` did this up to run r22
    and stopped with a segmentation fault on run r23's ECO (8 nets over the

@@ -101,6 +101,22 @@ r31   17ea098  Both revisions from one      +0.467    0.00      +0.121    0     
                sequencer repairs; SIGNOFF
                PASS for bgs and bgs_eco,
                recorded; release 1.2
+r32   9dc2d89  Both revisions from a clean  --        --        --        0         --   2.49
+               checkout of release 1.2's
+               head; antenna fails (2 nets
+               after the unchecked last
+               rounds); stopped in
+               sign-off
+r33   e52a7cd  Five antenna rounds, 8       --        --        --        0         --   2.49
+               threads on 7 cores; routed
+               differently from r32's
+               global routes; 1 net stuck
+               over the ratio; stopped
+r34   e52a7cd  r32 routed again from its    +0.466    0.00      +0.124    0         0    2.49
+               global routes (tree of
+               4d15cb9); SIGNOFF PASS for
+               bgs and bgs_eco, recorded;
+               release 1.3
 ====  =======  ===========================  ========  ========  ========  ========  ===  =========
 
 The WNS of r02 and r03 is the flow's report after ``repair_design``, before
@@ -128,7 +144,8 @@ there), ``r10_outline_probe.rst``, ``r11_scan_order.rst``,
 ``r25_padding_trials.rst``, ``r26_release_rebuild.rst``,
 ``r27_clock_trace.rst``, ``r28_matched_clock_tree.rst``,
 ``r30_release_run.rst`` (r29 and trial t1 are described there),
-``r31_repair_run.rst``.
+``r31_repair_run.rst``, ``r34_antenna_rounds.rst`` (r32, r33 and trials
+t2 to t5 are described there).
 r18's area is trial s2_nf's synthesis, and its overflow that of trunk T4's
 global route on r17's placement (the trials at a density of 0.55
 overflowed). r19's
@@ -137,4 +154,5 @@ and hold are sign-off's (setup at ss, hold at ff), and
 their DRC column is the router's count; the kit's KLayout deck found no
 marker in any of them. r24's to r26's, r28's and r30's WNS and hold are sign-off's too, and their
 DRC column sign-off's count of router violations. r27 built nothing. r29's
-overflow is its global route's.
+overflow is its global route's. r32 was stopped in sign-off and r33 after
+routing, so neither has sign-off's figures; r34's are sign-off's.
