@@ -837,9 +837,8 @@ into a gate, in the rows above the tile banks or in the channels between
 the east column's SRAMs, where the router lays horizontal wire on met1:
 run r32 ended with 233 um of met1 into a flip-flop's D pin above bank 2
 (``u_cache/net8119``, ratio 1024.40 against 400). The round's diode
-usually cures such a net, but where the rows round the gate are full, the
-legalizer moves the diode several um away and the router can join it over
-met2, off the met1 piece that breaks the rule. In run r33 (8 threads on 7
+usually cures such a net, but a diode that stands several um from the
+gate can be joined over met2, off the met1 piece that breaks the rule. In run r33 (8 threads on 7
 cores) the net into the ``din0[1]`` buffer of ``u_solver/u_sums_hi``
 stayed over the ratio at the last three routing checks and all six
 electrical checks, and ended with 15 diodes joined over met2 and 350 um of

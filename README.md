@@ -8,9 +8,9 @@ current frame's background back into the panorama. It is one flat block in
 sky130hd at 78 MHz, with seven SRAM macros, an AXI4 master, a vector input,
 a reference output and an AHB-Lite register slave.
 
-![Layout](runs/r31_layout.png)
+![Layout](runs/r34_layout.png)
 
-The picture is run r31's GDS of the base revision (release 1.2), drawn by
+The picture is run r34's GDS of the base revision (release 1.3), drawn by
 `scripts/gds_picture.py`: the four turned tile banks in a row above the AXI
 strip on the south edge, the sums array and the vector store in the east
 column, and the logic between them.
@@ -163,36 +163,80 @@ checkout:
 **Release 1.2 is commit 17ea098 (run r31).** It meets every target of the
 specification but one, frame pace on the 768 x 128 workload frames (1.5%
 over the scaled frame time, met at 1920 x 1088; row in
+`signoff/pending`). Release 1.3 below replaces it.
+
+## Release 1.3: commit 4d15cb9, run r34
+
+`make signoff` from a clean checkout of release 1.2's head (9dc2d89)
+failed on `antenna` for both revisions: run r32 on 8 threads and 8 cores
+ended with two nets over the met1 ratio, `u_cache/net8119` (1024.40
+against 400) and `net14615` (553.07). The antenna rounds after detailed routing never checked the
+last round's routing, which can lay other nets anew. Release 1.3 changes
+only the flow's routing stage (record `runs/r34_antenna_rounds.rst`):
+every routing of an antenna round is checked, the last one included, and
+the rounds run up to five times (4d15cb9).
+
+Run r34 is run r32 routed again: r32's stages up to global
+routing, whose inputs 4d15cb9 does not change, and from detailed routing
+on `make route` and then `make signoff CORES=8 SIGNOFF_ARGS=--record` and
+`make handoff eco-handoff` in the same checkout at 4d15cb9's flow, on 8
+threads and 8 cores:
+
+- Base revision: **SIGNOFF PASS** for `bgs`, 28 checks, with `antenna`
+  at 0 nets; the routing checks read 105, 7, 3, 2, 2 and 0 nets over the
+  ratio, and the check after the electrical repair 0. Setup +0.466 ns at
+  ss and hold +0.124 ns at ff, `clk` insertion delay 3.247 ns and skew
+  0.447 ns at ss (`scripts/check_clock_tree.sh`), worst clock pin slew
+  124.3 ps at tt, `rtl` with 1 of 51,979 compare points on the
+  random cycles.
+- ECO revision: **SIGNOFF PASS** for `bgs_eco`, 29 checks, among them
+  `frozen` and `rtl`, with setup +0.181 ns at ss (the `ref_ready` input
+  into the reference output unit) and hold +0.124 ns at ff. 36 port
+  buffers were added with 6 antenna diodes (42 of 77,158 cells, 0.054%),
+  none resized or moved; the ECO's antenna checks read 6 and then 0 nets.
+- Hand-off views of both revisions from r34's databases (`make handoff
+  eco-handoff`): HANDOFF PASS for both.
+- `signoff run --release` on r34's databases, in a clean checkout at
+  1ab0e6c (4d15cb9's flow, RTL, scripts and sign-off configurations, with
+  r34's figures in `runs/signoff.csv`): `SIGNOFF PASS bgs: 29 passed`
+  and `SIGNOFF PASS bgs_eco: 30 passed` (not applicable: `lock`, since a
+  clean checkout has no lock beside it, and `frozen` for the base,
+  `rebuilt`, `levels`, `faults`).
+
+**Release 1.3 is commit 4d15cb9 (run r34).** It meets every target of the
+specification but one, frame pace on the 768 x 128 workload frames (1.5%
+over the scaled frame time, met at 1920 x 1088; row in
 `signoff/pending`).
 
 ## Targets and results
 
-Figures come from run r31 (base revision, release 1.2) unless the row names
+Figures come from run r34 (base revision, release 1.3) unless the row names
 another run. The runs and their commits are in `runs/runs.rst`; release
-1.1's figures are in `runs/r30_release_run.rst` and release 1.0's in
+1.2's figures are in `runs/r31_repair_run.rst`, release 1.1's in
+`runs/r30_release_run.rst` and release 1.0's in
 `runs/r24_closing_run.rst`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner, setup +0.467 ns | r31 |
-| Hold, every corner | 50 ps uncertainty | met, +0.121 ns at ff (sign-off `slack`) | r31 |
-| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`, r19) | r31, r19 |
+| Core clock at ss_100C_1v60 | 12.82 ns | met: sign-off `slack` passes in `func` and `shift` at every corner, setup +0.466 ns | r34 |
+| Hold, every corner | 50 ps uncertainty | met, +0.124 ns at ff (sign-off `slack`) | r34 |
+| Sustained rate of both passes | 187 Msample/s | 228.1 Msample/s on the bench's workload (768 x 128 frames), 269.5 at 1920 x 1088 (`make rate-1080p`, r19) | r34, r19 |
 | Frame pace at the reference store's rate | both passes within a 30 frames/s frame time | met at 1920 x 1088 (`make pace-1080p`); missed by 1.5% on the 768 x 128 workload frames (`make pace-workload`) | bench, r19 |
-| Cell count | about 37,000 planned, 111,000 ceiling | 56,063 after synthesis (sign-off `size` passes) | r31 |
-| Outline | 1.5:1, 46% utilization, die at most 6,530,000 um2 | die 3,117.42 x 2,083.52 um (6,495,207 um2, goal met); 45.30% of the core (met, `scripts/check_outline.sh`) | r31 |
-| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r31 |
-| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 3.243 ns and 0.450 ns, both met; `hclk` 2.395 ns, 0.215 ns (`scripts/check_clock_tree.sh`). Release 1.0 (r24): `clk` 4.323 ns and 0.786 ns, both missed | r31, r24 |
-| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 123.2 ps, 0.194 ns (sign-off `clocks`) | r31 |
-| Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r31 |
-| LVS, DRC | clean | clean | r31 |
-| Antenna ratio | kit's rules | met | r31 |
-| Slew, capacitance | Liberty's and the SDC's limits | met (sign-off `electrical`, 19 of 19) | r31 |
-| Static IR drop per rail | 2% | 1.078% (17.2 mV), met (sign-off `ir`) | r31 |
-| Power at ss, workload activity | | 139.4 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r31 |
-| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`); `rtl` leaves 1 of 51,979 compare points to its random cycles (`u_axi.u_address.fill_tx[7]`, record r30) | r31 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.38% of lines, 99.18% of branches; 27 of 30 and 15 of 20 | r31 |
-| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r31 |
-| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv`; ECO revision below | r31 |
+| Cell count | about 37,000 planned, 111,000 ceiling | 56,063 after synthesis (sign-off `size` passes) | r34 |
+| Outline | 1.5:1, 46% utilization, die at most 6,530,000 um2 | die 3,117.42 x 2,083.52 um (6,495,207 um2, goal met); 45.30% of the core (met, `scripts/check_outline.sh`) | r34 |
+| Reference latency on a hit | 8 cycles | 7 cycles (`scripts/check_latency.sh`) | r34 |
+| Insertion delay, skew at ss | 3.5 ns, 0.7 ns | `clk` 3.247 ns and 0.447 ns, both met; `hclk` 2.391 ns, 0.200 ns (`scripts/check_clock_tree.sh`). Release 1.0 (r24): `clk` 4.323 ns and 0.786 ns, both missed | r34, r24 |
+| Clock-pin slew, port register skew | 150 ps at tt, 0.5 ns | 124.3 ps, 0.190 ns (sign-off `clocks`) | r34 |
+| Routing on met1 to met4 | no overflow, no violation | no overflow, 0 violations (sign-off `routing`) | r34 |
+| LVS, DRC | clean | clean | r34 |
+| Antenna ratio | kit's rules | met, 0 nets (sign-off `antenna`); release 1.2's head from a clean checkout (r32) left 2 | r34, r32 |
+| Slew, capacitance | Liberty's and the SDC's limits | met (sign-off `electrical`, 19 of 19) | r34 |
+| Static IR drop per rail | 2% | 1.078% (17.2 mV), met (sign-off `ir`) | r34 |
+| Power at ss, workload activity | | 139.4 mW, 83.6 mW of it in the SRAMs (8 mW each, an estimate from the specification) | r34 |
+| RTL against the final netlist | proved or matched | met (`rtl`, `equiv`, `gatesim`); `rtl` leaves 1 of 51,979 compare points to its random cycles (`u_axi.u_address.fill_tx[7]`, record r30) | r34 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.38% of lines, 99.18% of branches; 27 of 30 and 15 of 20 | r34 |
+| Four-state reset, scan shift | no control output unknown; every chain | met (`scripts/check_reset_x.sh`, `scripts/scan_shift.sh`, 8 chains) | r34 |
+| Sign-off | SIGNOFF PASS | base revision SIGNOFF PASS, figures recorded in `runs/signoff.csv`; ECO revision below | r34 |
 
 ECO revision, run r31:
 
@@ -208,11 +252,14 @@ ECO revision, run r31:
 
 ## Status
 
-Both revisions of release 1.2 (17ea098, run r31) are signed off by the
-sign-off command, at the release bars too. Release 1.0 (2527334, runs r24 and r26)
+Both revisions of release 1.3 (4d15cb9, run r34) are signed off by the
+sign-off command. Release 1.2 (17ea098, run r31) was signed off on r31's
+machine, but a clean checkout of its head failed `antenna` for both
+revisions on this one (run r32); release 1.3 repairs the flow's antenna
+rounds. Release 1.0 (2527334, runs r24 and r26)
 missed the `clk` insertion delay (4.323 ns against 3.5 ns) and skew
-(0.786 ns against 0.7 ns); releases 1.1 and 1.2 meet both (r31: 3.243 ns,
-0.450 ns). Release 1.1 (8fa8864) has the three faults that release 1.2
+(0.786 ns against 0.7 ns); releases 1.1 to 1.3 meet both (r34: 3.247 ns,
+0.447 ns). Release 1.1 (8fa8864) has the three faults that release 1.2
 repairs. What stays open at the head, with its row in `signoff/pending`:
 
 - Frame pace on the 768 x 128 workload frames: 1.5% over the scaled frame
@@ -220,6 +267,19 @@ repairs. What stays open at the head, with its row in `signoff/pending`:
 
 Known weaknesses, without a pending row:
 
+- The flow repeats exactly only where its 8 threads have 8 cores: run r33,
+  8 threads on 7 cores, routed differently from the same global routes,
+  and one net stayed over the antenna ratio through every round (the
+  `din0[1]` buffer of `u_solver/u_sums_hi`: 15 diodes, all joined over
+  met2, and 350 um of met1 on the gate alone; record r34). The flow has no
+  remedy for a net that the rounds cannot cure: a diode under the gate's
+  own met1 run cleared that net in trials on r33's database, but the
+  routing after it put three clock nets over the met4 ratio, and
+  `repair_antennas` then stopped with a segmentation fault on them, so
+  the flow does not carry it (`runs/r34_wire_diode_trial.patch`). The
+  nets over the ratio come from long horizontal met1 runs above the tile
+  banks and between the east column's SRAMs; the layer adjustments were
+  not changed.
 - Sign-off's `rtl` leaves one compare point to its random cycles,
   `u_axi.u_address.fill_tx[7]`: the cache's tile columns are 7 bits, so
   the bit only ever loads 0, but the address unit is synthesised as a
@@ -290,8 +350,10 @@ catch.
 | `make model-check` | Runs the reference model's self-checks |
 
 `build/` is the flow's work area and is never committed. Every flow stage
-runs on `CORES` threads (8 unless given), and the recorded runs used 8, at
-which the flow repeats exactly. The flow names the RTL sources from the
+runs on `CORES` threads (8 unless given), and the recorded runs used 8.
+The flow repeats exactly when those threads have as many cores to
+themselves (r32 and r34, pinned to 8 cores); detailed routing on 8 threads
+and 7 cores took another course from its first iteration (r33). The flow names the RTL sources from the
 project root, so that two checkouts at different paths give the same
 synthesized netlist (`1_2_yosys.v` and `1_synth.odb` of 9da66cf were
 byte-identical in run r23's checkout and in a second checkout at another
